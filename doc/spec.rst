@@ -1,0 +1,358 @@
+MFIT specification
+==================
+
+MFIT fits a six-parameter affine motion model to every tile row of a frame of
+block-matching vectors and streams per-pixel-row parameter sets to the warper.
+It is one flat hard macro, ``mfit``, in the ASAP7 kit, clocked at 1.11 GHz
+(900 ps). The ISP instantiates it twice, once per camera pipe. Ports,
+registers and the outcome of colliding requests are given in the interface
+document (*MFIT interface*). This document gives the function, the number
+formats, the timing budgets, the memories and the floorplan.
+
+The reference model in ``model/`` is the executable form of the sections
+*Number formats*, *Fit* and *Interpolation*. Where this text and the model
+disagree, the model is wrong and is corrected.
+
+Data flow
+---------
+
+You feed the block one tile vector a cycle over the vector link. The input
+stage writes each tile into the tile ring, a ring of eight tile rows held in
+eight 256x64 SRAMs. Once the rows around a tile row are in the ring, the pass
+sequencer streams that row's fitting window through the residual lanes. Each
+lane weights one tile a cycle and forms its 27 products. The accumulator sums
+the products of all lanes into 27 exact 56-bit sums, and at the end of the
+pass hands them to the solver. The solver returns six parameters, which the
+lanes use to weight the next pass. After the last pass the row's parameters
+are written to the parameter store. The interpolator reads the store and
+sends 16 parameter sets for each tile row, one for each pixel row, over the
+parameter link.
+
+Number formats
+--------------
+
+Vector word
+~~~~~~~~~~~
+
+=========== ========== ===============================================
+Bits        Field      Format
+=========== ========== ===============================================
+[14:0]      dx         two's complement, 1/16 pixel
+[29:15]     dy         two's complement, 1/16 pixel
+[39:30]     info_xx    unsigned
+[49:40]     info_xy    two's complement
+[59:50]     info_yy    unsigned
+[60]        valid      tile carries a measurement
+[61]        sof        first tile of a frame
+[62]        eor        last tile of a tile row
+[63]        eof        last tile of a frame
+=========== ========== ===============================================
+
+A tile is *usable* when valid is set and its information matrix is positive
+semi-definite, that is info_xx * info_yy >= info_xy * info_xy, computed
+exactly. An unusable tile contributes nothing to any sum.
+
+In the rest of this document a displacement unit (du) is 1/16 pixel, the unit
+of dx and dy.
+
+Parameters
+~~~~~~~~~~
+
+The motion model of a tile row is::
+
+    dx = a0 + a1 * x + a2 * y
+    dy = a3 + a4 * x + a5 * y
+
+where x is the tile column (0 to 255) and y is the tile-row offset from the
+fitted row (-1, 0 or +1). Each parameter is a 20-bit two's complement field.
+
+============ ====================== ========================================
+Parameter    Unit of one LSB        Range
+============ ====================== ========================================
+a0, a3       2^-4 du (1/256 pixel)  +-2048 pixels
+a1, a4       2^-12 du per column    +-128 du per column
+a2, a5       2^-12 du per tile row  +-128 du per tile row
+============ ====================== ========================================
+
+A parameter set is 120 bits, a0 in bits [19:0] up to a5 in bits [119:100].
+
+Weights and the weight table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile weight w is an unsigned integer from 0 to 4096, where 4096 is 1.0.
+The weight table has 64 entries T[0] to T[63] of the same format. A value
+above 4096 written to an entry is stored as 4096. After reset every entry is
+4096.
+
+Fit
+---
+
+Windows and passes
+~~~~~~~~~~~~~~~~~~
+
+Tile row r of a frame with R rows and C columns is fitted over the window of
+rows max(r-1, 0) to min(r+1, R-1) and all C columns. Tiles are taken row by
+row and, within a row, in column order. A tile at window row v gets y = v - r.
+
+Each tile row gets P passes, where P (1 to 4) is the working pass count.
+Every pass computes weights against a parameter set, the *reference set*:
+
+- Pass 1 uses the prior when one exists (see below). Without a prior, pass 1
+  gives every usable tile w = 4096 and its reference set is all zeros.
+- Pass k > 1 uses the parameter set that pass k-1 left.
+
+A pass ends with a solve. When the solve succeeds, its result is the set that
+the pass leaves. When it is degenerate, the pass leaves its own reference set
+unchanged. The row's final set is the set that pass P leaves, and the row's
+fallback flag is set when pass P was degenerate.
+
+A prior exists for row r when the prior enable bit of the working set is 1,
+a frame has completed since reset, that frame had more than r rows, and row
+r of that frame was stored with its fallback flag clear. The prior is then
+that frame's final set of row r. A row whose fit failed therefore never seeds
+the next frame, and a sudden change of motion is fitted again from unit
+weights.
+
+Residual weight
+~~~~~~~~~~~~~~~
+
+For a usable tile against reference set (a0 .. a5), in exact integer
+arithmetic::
+
+    px  = a0 * 256 + a1 * x + a2 * y            (units of 2^-12 du)
+    py  = a3 * 256 + a4 * x + a5 * y
+    rx  = dx * 4096 - px
+    ry  = dy * 4096 - py
+    ex  = sat16(floor((rx + 2048) / 4096))      (du)
+    ey  = sat16(floor((ry + 2048) / 4096))
+    d2  = info_xx * ex * ex + 2 * info_xy * ex * ey + info_yy * ey * ey
+    v   = floor(d2 * wscale / 65536)
+
+sat16 clips to -32768 to 32767. d2 is never negative for a usable tile.
+wscale is the 16-bit working weight scale. Then::
+
+    if v >= 16128:  w = T[63]
+    else:           i = floor(v / 256), f = v mod 256
+                    w = T[i] + floor(((T[i+1] - T[i]) * f + 128) / 256)
+
+A pass with unit weights skips this and uses w = 4096.
+
+Normal equations
+~~~~~~~~~~~~~~~~
+
+Let phi = (1, x, y) and let I be the information matrix ((info_xx, info_xy),
+(info_xy, info_yy)). Number the parameters n = 0 to 5, with block b(n) = n / 3
+(0 for a0 to a2, 1 for a3 to a5) and position p(n) = n mod 3. For every usable
+tile with w > 0::
+
+    M[m][n] += w * I[b(m)][b(n)] * phi[p(m)] * phi[p(n)]     for m <= n
+    B[m]    += w * phi[p(m)] * (I[b(m)][0] * dx + I[b(m)][1] * dy)
+
+The 27 sums are kept exactly. Their order, used everywhere in this document,
+is the 21 entries M[m][n] with m <= n in row-major order (M[0][0], M[0][1],
+.. M[0][5], M[1][1], .. M[5][5]), then B[0] to B[5].
+
+Each product of one tile fits 40 bits (matrix) or 46 bits (right side),
+sign included. The largest sum is bounded by the right side:
+4096 * (1023 * 16384 + 512 * 16384) * 255 * 768 = 2.02e16 < 2^55, so a
+56-bit two's complement sum holds every sum of a 768-tile window exactly.
+
+Solve
+~~~~~
+
+The solver works in IEEE 754 binary32. Every operation is one of::
+
+    fma(a, b, c)   a * b + c, rounded once
+    mul(a, b)      fma(a, b, -0.0)
+    neg(a)         sign flipped, exact
+
+Every operation flushes a subnormal input to zero of the same sign, rounds to
+nearest even as fmaf() does (including the subnormal range), and then
+flushes a subnormal result to zero of the same sign. Infinities and NaNs
+follow IEEE 754.
+
+The solve runs these steps. The order of the operations that produce one
+value is fixed; independent operations may run in any order.
+
+1. Convert each of the 27 sums to binary32, rounding to nearest even.
+   A[m][n] = A[n][m] = M[m][n] and z[m] = B[m].
+2. For j = 0 to 5:
+
+   a. d = A[j][j]. The solve is degenerate if d > 4096.0 is false
+      (NaN included). Later values of a degenerate solve are not used.
+   b. r[j] = rsqrt(d), defined below.
+   c. For i = j+1 to 5: L[i][j] = mul(A[i][j], r[j]).
+   d. z[j] = mul(z[j], r[j]).
+   e. For i = j+1 to 5 and k = j+1 to i:
+      A[i][k] = fma(neg(L[i][j]), L[k][j], A[i][k]).
+      For i = j+1 to 5: z[i] = fma(neg(L[i][j]), z[j], z[i]).
+
+3. For i = 5 down to 0: s = z[i]; for k = 5 down to i+1,
+   s = fma(neg(L[k][i]), q[k], s); then q[i] = mul(s, r[i]).
+4. Convert q[0] and q[3] with scale 16 and the others with scale 4096 to
+   the parameter fields: the value q * scale is rounded to the nearest
+   integer, ties to even, and clipped to -524288 to 524287. NaN gives 0.
+
+rsqrt(d) for d > 0 takes a seed from a 64-entry table and refines it with two
+Newton steps::
+
+    h  = mul(d, 0.5)
+    y0 = seed(d)
+    t  = mul(y0, y0);  e = fma(neg(h), t, 1.5);  y1 = mul(y0, e)
+    t  = mul(y1, y1);  e = fma(neg(h), t, 1.5);  y2 = mul(y1, e)
+    rsqrt(d) = y2
+
+For d = 1.f * 2^E with biased exponent field EB, let p = (EB - 127) mod 2
+and let k be the five most significant bits of f. Entry 32p + k of the seed
+table is the integer S = round(256 / sqrt((1 + (2k + 1) / 64) * 2^p)),
+which lies in 128 to 254. The seed is S * 2^(-8 - (EB - 127 - p) / 2), an
+exact binary32 value. The table is generated by the model and included by
+the RTL.
+
+The threshold 4096.0 equals one tile at weight 1.0 with unit information.
+A window whose tiles all lie in one tile row or one column gives a pivot of
+exactly zero and is always degenerate.
+
+Interpolation
+-------------
+
+Each tile row r gives 16 parameter beats, one for each pixel row
+16r + p, p = 0 to 15. Every beat's parameters are measured with y = 0 at its
+own pixel row, so the warper applies dx = a0 + a1 x and dy = a3 + a4 x at that
+row. Let P[r] be the final set of row r and q = 2p - 15, the beat's offset from
+the row's centre in 1/32 tile row.
+
+- q < 0 and r > 0: neighbour n = r - 1, k = 32 + q.
+  Each field is (P[n] * (32 - k) + P[r] * k) / 32.
+- q > 0 and r < R - 1: neighbour n = r + 1, k = q.
+  Each field is (P[r] * (32 - k) + P[n] * k) / 32.
+- Otherwise (beyond the first or last row centre) a1, a2, a4 and a5 are those
+  of P[r], and the offsets are extended along the row slope:
+  a0 = (P[r].a0 * 8192 + P[r].a2 * q) / 8192 and
+  a3 = (P[r].a3 * 8192 + P[r].a5 * q) / 8192.
+
+Every division rounds to nearest, ties to even, and the result is clipped to
+the 20-bit range. A beat carries the fallback flag of its own row, the first
+flag on row 0 beat 0 and the last flag on row R-1 beat 15.
+
+Frames
+------
+
+Start and geometry
+~~~~~~~~~~~~~~~~~~
+
+A frame starts when the block is enabled and a tile with sof is accepted.
+At that moment a pending commit copies the staging registers into the working
+set, so the frame's geometry (C columns, R rows), pass count, weight table,
+weight scale and prior enable are fixed for its whole fit. Tiles fill the frame
+in raster order: tile t of the frame goes to row t / C, column t mod C.
+
+sof is authoritative. A tile with sof always starts a new frame. If the
+current frame is still short of tiles, the input stage first fills its
+remaining positions with unusable tiles, counts a short frame and then starts
+the new one, so every tile row of the short frame still gives its 16 beats.
+A tile with eof that arrives before the frame's last position closes the
+frame in the same way, so the last frame of a burst finishes without another
+sof.
+
+An eor flag on a tile that is not in column C-1, a missing eor in column C-1,
+an eof flag on a tile that is not the frame's last, and a missing eof on the
+last tile each set the flag error bit and count once. Tiles that arrive while
+no frame is open, or while the block is disabled and no frame is open, are
+accepted, dropped and counted.
+
+New-frame wait
+~~~~~~~~~~~~~~
+
+A tile with sof waits at the link (vec_ready falls once the skid buffer is
+full) until both of these hold:
+
+- every row of the current frame has retired from the fit,
+- the interpolator has latched the current frame's context, which it does
+  only after it has sent the last beat of the frame before.
+
+While the block is disabled, a tile with sof that finds no open frame is
+dropped and counted like any tile outside a frame. Disabling the block never
+stops a frame that is already open.
+
+The new frame's fits write the parameter-store bank of the frame two back, and
+the working set changes at its start. The second condition keeps both from
+reaching a frame whose beats are still to be sent.
+
+Throughput and latency
+----------------------
+
+A pass streams the window at LANES tiles a cycle. With C = 256 and two lanes,
+an interior pass is 768 / 2 = 384 cycles, and four passes are 1,536 cycles a
+row. The solver keeps one problem for each row in flight, and the rows in
+flight (two, or three at LANES = 3) take turns on the lanes, so one row's solve
+runs while the other rows' passes stream. The specification's row period of
+1,800 cycles at two lanes leaves 264 cycles a row for the lane pipeline, the
+hand-over between passes and the parameter-store write. At LANES = 3 a pass is
+256 cycles and the row period scales to 1,200.
+
+The solve latency is counted from the cycle in which a pass's last tile is
+accumulated to the cycle in which the new parameter set is visible to the
+lanes. Its bound is 500 cycles. A solve has a dependency chain of about 62
+operations. With a five-stage FMA pipeline that is about 310 cycles, to which
+the conversions add about 40.
+
+Memories
+--------
+
+============== ================ ===== ===========================================
+Memory         Macro            Count Addressing
+============== ================ ===== ===========================================
+Tile ring      fakeram_256x64   8     bank = column mod 8,
+                                      word = (row mod 8) * 32 + column / 8
+Parameter      fakeram_256x128  2     bank = frame parity, word = tile row
+store
+============== ================ ===== ===========================================
+
+Each macro is single ported with a one-cycle read. A tile-ring word is the
+vector word with bit 60 replaced by the tile's usable flag. A parameter-store
+word holds the final set in bits [119:0] and the fallback flag in bit 120;
+bits [127:121] are zero. Neither memory is reset. The registers that say which
+rows and frames are valid are.
+
+The ring holds eight tile rows. A tile row may be overwritten once no row in
+flight or to come needs it. With rows r and r+1 in flight the window rows are
+r-1 to r+2, so the input can run up to four rows ahead.
+
+Clocks and resets
+-----------------
+
+``clk`` (900 ps) runs the whole core. ``reg_clk`` (5 ns) runs only the register
+port's handshake logic. The two are asynchronous. Register accesses cross
+with a four-phase request and done handshake through two-flop synchronizers,
+and the address, write data and read data are held stable while the handshake
+is open.
+
+Each reset input is synchronized into its domain by two flip-flops, on
+assertion as well as on release. The synchronizer's output is the domain's
+synchronous reset, and it also forces that domain's handshake outputs
+(vec_ready, par_valid in the core, reg_ack in the register domain) low, as
+timed paths. A transfer therefore never completes while the logic behind the
+port is in reset. A tile accepted in the two cycles before the reset takes
+effect is lost with the rest of the core's state.
+
+======================== ============================================== ========
+Reset                    Minimum assertion                              Cycles
+======================== ============================================== ========
+rst_n alone              2 synchronizer stages, 1 clear edge,           4 clk
+                         1 margin
+reg_rst_n alone          2 synchronizer stages, 1 clear edge,           4 reg_clk
+                         1 margin
+both                     each for its own minimum                       as above
+======================== ============================================== ========
+
+A reset of one domain alone clears that domain and leaves the other running.
+Its effect on register accesses is given in the interface document.
+
+Test
+----
+
+In shift mode both clocks run at 100 MHz and ``scan_en`` selects the 16 scan
+chains. Fifteen chains hold the core domain's flip-flops and one the register
+domain's. No chain crosses clocks, and the first stage of a synchronizer is
+never the end of a chain. Clock gates take ``scan_en`` on their test enable.
