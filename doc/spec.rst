@@ -297,6 +297,33 @@ lanes. Its bound is 500 cycles. A solve has a dependency chain of about 62
 operations. With a five-stage FMA pipeline that is about 310 cycles, to which
 the conversions add about 40.
 
+Timing budgets
+--------------
+
+The core clock is timed at the SS corner (0.63 V, 100 C) with 5% on-chip
+variation on cells and nets, 10% on the SRAMs (their views are typical only),
+27 ps of setup uncertainty and 10 ps of hold uncertainty. Port delays count
+from the mean clock arrival at the registers.
+
+=============================== ========== ====================== =======================================
+Interface                       Outside    Left inside (900 ps)   Consequence
+=============================== ========== ====================== =======================================
+vec_valid, vec_data in          405 ps     468 ps                 registered on entry into the skid FIFO
+vec_ready out                   405 ps     468 ps                 straight from a flop, through the reset
+                                                                  gate and a buffer
+par_valid, par_data out         360 ps     513 ps                 straight from flops
+par_ready in                    360 ps     513 ps                 drives the load enable of the output
+                                                                  register and the FIFO pop (about 130
+                                                                  flops)
+reg_* on reg_clk (5 ns)         2.0 ns     2.97 ns                registered on both sides
+=============================== ========== ====================== =======================================
+
+The accumulate loop (a 56-bit add with clear) is one cycle. Every other long
+path is pipelined in the RTL. The clock-domain crossing of the register port
+carries only levels through two-flop synchronizers and data that is held
+stable while the handshake is open, so its paths are bounded by a maximum
+delay of one core period rather than timed between the clocks.
+
 Memories
 --------
 

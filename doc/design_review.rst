@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and a second time later from the same documents.
+Each row gives a failing case that the review showed, its severity, the fix
+now in the specification and the bench run or layout run that covers it.
+Bench runs are named by their ``+test`` value.
+
+First review
+------------
+
+===== ============================================================ ======== ============================================================ ==========================
+No.   Failing case                                                 Severity Fix                                                          Covered by
+===== ============================================================ ======== ============================================================ ==========================
+R1    The warper holds par_ready high. A registered copy of        high     par_ready drives the output register's load enable and the   every run (exact beat
+      par_ready lets beat k stay on the port one more cycle, so             FIFO pop directly. About 480 ps remain inside after the      compare), ``stalls``
+      it is taken twice.                                                    360 ps budget.
+R2    Two lanes, 120 columns, four passes. With one solver        high     One problem context for each row in flight, sharing two FMA  ``geometry`` (120-column
+      context the other row's solve waits, and latency reaches              pipelines. Three rows in flight at three lanes.              frame, param_latency),
+      540 cycles. At three lanes the row period is 1,440 cycles                                                                         lane scaling script
+      against 1,200.
+R3    The band below the ring was 42 um tall and too small for     high     Three columns, the lanes and accumulator side by side over   first placement, density
+      the lanes, accumulator and solver, and each lane's product            the full height, region table redone from the first          by region in the run
+      bits crossed a 42 um boundary.                                        synthesis.                                                   record
+R4    Software rewrites the table during a frame, and a frame      high     Staging registers take effect only through a commit, the     ``registers``
+      start inside the rewrite copies half old, half new.                   copy at frame start clears the pending bit, and staging
+                                                                            writes while pending are refused with a sticky error.
+R5    Back-to-back frames: frame N+1 starts, flips the bank and    high     The interpolator latches its own frame context, and a new    ``frames`` (different
+      the geometry, and the last beats of frame N read the wrong            frame waits until every beat of the frame two back has left. heights, long par_ready
+      bank.                                                                                                                              stall across the boundary)
+R6    The registers say 192 rows, the matcher sends 191, and the   high     sof is authoritative. A short frame is closed with unusable  ``frames``
+      block takes the next frame's first row as row 191.                    fill tiles, and tiles outside a frame are dropped and
+                                                                            counted.
+R7    A core reset clears the read-data register while the         medium   The read-data holding register has no reset. A read whose    ``resets_core``
+      register side is sampling it.                                         done was seen completes with its data, and an open access
+                                                                            is carried out after the reset.
+R8    rst_n falls mid-cycle while vec_valid is high, vec_ready     medium   vec_ready, par_valid and reg_ack are forced low by their     ``resets_core``,
+      stays high to the edge and the tile is lost in reset.                 domain's reset. See also S3.                                 ``resets_reg``,
+                                                                                                                                         ``resets_both``
+R9    Prior disabled, pass 1 succeeds, pass 2 is degenerate. The   medium   One rule: a degenerate pass keeps its reference set, and     ``degenerate``
+      plan kept pass 1's set in one place and zeros in another.             the fallback flag is set when the last pass was degenerate.
+R10   A frame of one row makes every fit degenerate.               low      Committed geometry is at least 2 x 2. A 1 x 1 commit is       ``geometry``
+                                                                            refused.
+===== ============================================================ ======== ============================================================ ==========================
+
+Second review
+-------------
+
+===== ============================================================ ======== ============================================================ ==========================
+No.   Failing case                                                 Severity Fix                                                          Covered by
+===== ============================================================ ======== ============================================================ ==========================
+S1    Prior enabled and the table ends in zeros. A still frame is  high     The fallback flag is stored with each row's parameters, and  ``degenerate``
+      followed by a pan beyond the table. Pass 1 weights every              a flagged row gives no prior, so the next frame's pass 1
+      tile to zero, the row keeps the old prior and stores it               uses unit weights.
+      again, so the row reports no motion for as long as the pan
+      lasts.
+S2    With an exact motion of one pixel per tile row, clamping     medium   Each beat's parameters are measured with y = 0 at its own    ``degenerate`` (exact
+      the parameters beyond the first and last row centres gives            pixel row, and beyond the first and last centres a0 and a3   affine motion)
+      an error of 0.47 pixel, and the y origin of a beat was not            are extended along the row slope instead of clamped.
+      defined.
+S3    Gating vec_ready and par_valid by the raw reset puts an      medium   Reset assertion is synchronized too. The synchronizer's flop ``resets_core``,
+      untimed edge on the synchronous links, inside the                     output clears the domain and gates the handshake outputs as  timing sign-off
+      neighbours' setup window.                                             timed paths.
+S4    The warper stalls for about a frame, and the event that      high     A new frame waits until the interpolator has latched the     ``frames``
+      lets frame N+1 start also lets the interpolator latch frame           current frame's context, not only until it has sent the
+      N, so it can latch N+1's bank and height.                             frame before.
+S5    The last frame of a burst is one tile short. Its eof only    medium   An early eof closes the frame with unusable fill tiles, as   ``frames``
+      sets an error, and the frame's last rows never finish                 an early sof does, and the error is still counted.
+      until the next burst.
+===== ============================================================ ======== ============================================================ ==========================
+
+The reviews also recomputed, and found consistent, the 56-bit bound on the
+sums, the two-lane row period, the ring capacity, the pin counts on both
+edges, the accumulate loop against the 900 ps period and the SRAM read path.
+Power ratios and IR drop were not recomputed.
