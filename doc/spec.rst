@@ -267,7 +267,8 @@ sof.
 
 An eor flag on a tile that is not in column C-1, a missing eor in column C-1,
 an eof flag on a tile that is not the frame's last, and a missing eof on the
-last tile each set the flag error bit and count once. Tiles that arrive while
+last tile each set the flag error bit and count once, so a tile with both an
+eor and an eof mismatch counts twice. Tiles that arrive while
 no frame is open, or while the block is disabled and no frame is open, are
 accepted, dropped and counted.
 

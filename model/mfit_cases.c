@@ -414,13 +414,6 @@ static case_summary case_close(case_writer *writer, const char *folder)
     assert(!block->frame_open);
     fclose(writer->stim);
 
-    /* Avoid tiles with both an eor and an eof mismatch, whose count the specification leaves open */
-    if (block->double_flag_tiles) {
-        fprintf(stderr, "mfit_cases: %s has %ld tiles with two flag mismatches\n", writer->name,
-                block->double_flag_tiles);
-        exit(1);
-    }
-
     FILE *expect = open_file(folder, writer->name, "exp");
     for (size_t i = 0; i < block->beat_count; i++) {
         char text[33];

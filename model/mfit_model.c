@@ -780,7 +780,7 @@ static void fill_and_close(mfit_block *block)
     close_frame(block);
 }
 
-/* A tile with two flag mismatches counts once, as one event of its cycle */
+/* A tile with both an eor and an eof mismatch counts twice */
 static void place_tile(mfit_block *block, uint64_t word)
 {
     mfit_tile tile;
@@ -792,12 +792,14 @@ static void place_tile(mfit_block *block, uint64_t word)
 
     int eor_mismatch = tile.eor != (col == cols - 1);
     int eof_mismatch = tile.eof != last;
-    if (eor_mismatch || eof_mismatch) {
+    if (eor_mismatch) {
         count_event(&block->flag_error_count);
         block->error |= MFIT_ERROR_FLAG;
     }
-    if (eor_mismatch && eof_mismatch)
-        block->double_flag_tiles++;
+    if (eof_mismatch) {
+        count_event(&block->flag_error_count);
+        block->error |= MFIT_ERROR_FLAG;
+    }
 
     block->ring[block->position++] = mfit_ring_word(word);
     if (last)

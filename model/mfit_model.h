@@ -201,7 +201,6 @@ typedef struct {
     uint16_t fallback_count;
 
     /* Tiles with both an eor and an eof mismatch, which count once */
-    long double_flag_tiles;
 
     int frame_open;
     int position;

@@ -345,7 +345,7 @@ static void test_block(void)
     /* End the second frame early on a tile that also has a stray eor */
     mfit_tile early = {0, 0, 100, 0, 100, 1, 0, 1, 1};
     mfit_block_tile(block, mfit_tile_pack(&early));
-    check_int(mfit_block_read(block, MFIT_REG_FLAG_ERROR_COUNT, &defined), 1, "one count for a tile");
+    check_int(mfit_block_read(block, MFIT_REG_FLAG_ERROR_COUNT, &defined), 2, "one count for each mismatch");
     check_int(mfit_block_read(block, MFIT_REG_SHORT_COUNT, &defined), 2, "early eof closes short");
     check_int((int64_t)block->beat_count, 64, "beats of both frames");
 
