@@ -152,18 +152,23 @@ stay low until two edges after it rises. A beat or tile that was offered but
 not transferred is simply offered again later. The register port keeps
 running:
 
-- An access whose acknowledge the register side had already seen completes
+- An access whose done the register side had already seen completes
   normally, with the read data held from before the reset. The read-data
-  holding register has no reset for this reason.
-- An access that is still open completes after the core reset ends. It is
-  carried out on the core's reset state, so a read returns a reset value and a
-  write takes effect after the reset.
+  holding register has no reset for this reason. The register side lowers
+  its request as soon as it sees done, so such an access is never repeated.
+- An access that is still open, because the register side has not yet seen
+  done, completes after the core reset ends. It is carried out on the core's
+  reset state, so a read returns a reset value and a write takes effect after
+  the reset. A write that the core had already applied before the reset is
+  then applied a second time.
 
 A register reset alone (reg_rst_n) clears the register side. reg_ack falls
 two reg_clk edges after reg_rst_n falls. An access that the core has carried
 out is not undone, and its acknowledge is discarded. After the reset the port
 accepts a new request once the core side has closed the old handshake, a few
-cycles of either clock.
+cycles of either clock. This hand-over relies on clk running at least three
+times as fast as reg_clk, as the specified clocks do, so that the core sees
+the request fall before a new one rises.
 
 Scan
 ----
