@@ -1,0 +1,291 @@
+MFIT floorplan
+==============
+
+MFIT is laid out as one flat block whose floorplan follows the data. Tiles
+arrive on the vector pins at the west end of the north edge and are written
+into the tile ring, which sits in the north-west corner right under those
+pins. The lanes, the accumulator and the solver take the middle and the east
+of the block. The parameter store sits in the south-east corner, and the
+parameter link leaves from the east end of the north edge. The register port,
+the clocks, the resets and the scan ports enter on the west edge below the
+tile ring.
+
+The floorplan stage (``flow/floorplan.tcl``) builds the outline, places the
+macros and pins, swaps in the scan flip-flops, and adds taps and the power
+grid. The placement stage (``flow/place.tcl``) places the cells, stitches the
+scan chains and repairs timing. You run them with ``make floorplan`` and
+``make place``, and check the result with ``make check-floorplan``. The
+figures below come from the first full synthesis of the RTL.
+
+Outline
+-------
+
+The core is sized so that the synthesized standard cells and the macros fill
+63% of it, and the die, which adds a margin of 1.08 um on each side, is 1.6
+times as wide as tall. With the cell area A and the margin m, the die height
+H solves (1.6 H - 2m)(H - 2m) = A / 0.63. The core width is then rounded to
+0.432 um, a common multiple of the site width and of the M3 and M5 pitches,
+and the core height to 0.54 um, two rows.
+
+=============================== ==========================
+Figure                          Value
+=============================== ==========================
+Synthesized cells               89,158
+Standard-cell area              13,033.8 um2
+Macro area (10 SRAMs)           8,426.9 um2
+Core for 63%                    34,064.6 um2
+Core, rounded                   234.144 x 145.260 um
+Die                             236.304 x 147.420 um
+Aspect ratio of the die         1.603
+Starting utilization            63.10%
+=============================== ==========================
+
+The outline is frozen in ``flow/outline.mk`` (``CORE_WIDTH`` and
+``CORE_HEIGHT``). The floorplan stage still prints the size that the current
+netlist would give, so you can see how far the design has moved from 63%.
+A value of ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the environment takes
+precedence over the file.
+
+Macros
+------
+
+Every macro keeps a halo of 2 um in which no rows are made, stands in R0 or
+MY, and has its lower edge on the 0.048 um M4 grid, so that its M4 pins meet
+the routing tracks. The stage finds the macros by their master, never by
+instance name, and places them in name order.
+
+The eight tile-ring banks form two rows of two facing pairs. In each pair the
+west bank is mirrored (MY) so that its pins face east, and the east bank
+stands in R0 with its pins facing west, so that both pin edges open onto one
+10 um channel for the bank logic. Banks that stand back to back, and the two
+rows, are spaced by their halos alone. A band of 10 um between the north edge
+of the core and the first row, halo included, holds the input stage under the
+vector pins. The westmost banks are flush with the core edge, so that no
+sliver of rows is left between a bank and the edge.
+
+The two parameter-store banks stand in R0 with their pins facing west. They
+are flush with the south edge, the eastern one also with the east edge, and an
+18 um channel between them leaves rows of 14 um for the logic in front of the
+eastern bank.
+
+================================== ====== ====================
+Macro                              Orient Lower left (um)
+================================== ====== ====================
+``u_ring`` bank 0                  MY     1.080, 94.320
+``u_ring`` bank 1                  R0     27.864, 94.320
+``u_ring`` bank 2                  MY     48.492, 94.320
+``u_ring`` bank 3                  R0     75.276, 94.320
+``u_ring`` bank 4                  MY     1.080, 48.288
+``u_ring`` bank 5                  R0     27.864, 48.288
+``u_ring`` bank 6                  MY     48.492, 48.288
+``u_ring`` bank 7                  R0     75.276, 48.288
+``u_param_store`` bank 0           R0     183.708, 1.104
+``u_param_store`` bank 1           R0     218.484, 1.104
+================================== ====== ====================
+
+Regions
+-------
+
+The floorplan is divided into the regions below for planning and for the
+density report that the placement stage prints. They are derived from the
+placed macros, so they move with the outline. No placement guide or fence
+holds any unit in a region, because the timing-driven placer met timing and
+left every region under 70% without one.
+
+=========== ============================ ======================================= ========== ========== =======
+Region      Box (um)                     Planned logic                           Cells um2  Free um2   Density
+=========== ============================ ======================================= ========== ========== =======
+Ring        1.1, 46.3 to 94.0, 146.3     8 ring banks, input stage, bank logic   1,076      1,835      58.7%
+South-west  1.1, 1.1 to 94.0, 46.3       sequencer, weight table, registers      2,730      4,190      65.2%
+Middle      94.0, 1.1 to 162.7, 146.3    lanes and accumulator                   6,480      9,979      64.9%
+Solver      162.7, 1.1 to 181.7, 146.3   solver                                  1,795      2,755      65.2%
+North-east  181.7, 87.1 to 235.2, 146.3  interpolator and output FIFO            1,996      3,164      63.1%
+Param store 181.7, 1.1 to 235.2, 87.1    2 store banks and their channel         707        1,205      58.7%
+=========== ============================ ======================================= ========== ========== =======
+
+The densities are measured after placement, with taps, repair buffers and
+the scan-enable tree included. The placer keeps the lanes in the west and
+middle, where they also fill the ring channels, and puts the accumulator in
+the north of the middle and east columns. The solver takes the south of the
+middle and east columns, and the interpolator the strip in front of the
+parameter store. This differs from the plan in the north-east corner, which
+the accumulator now shares with the interpolator's output register. The
+port paths there keep over 140 ps of slack, so the arrangement was kept.
+
+Pins
+----
+
+The link pins run along the north edge on M5, and all other pins along the
+west edge on M4. Each group is spread evenly over its stretch of the edge in
+the order given here, and the north order is frozen with the outline.
+
+========================== ===== ======================== =========== ========
+Pins, in order             Edge  Stretch (um)             Pitch (um)  Layer
+========================== ===== ======================== =========== ========
+vec_data[0] to [63],       north x = 2.08 to 92.96        1.398       M5
+vec_valid, vec_ready
+par_data[0] to [127],      north x = 181.71 to 234.22     0.407       M5
+par_valid, par_ready
+scan_in, scan_out,         west  y = 2.08 to 45.29        0.376       M4
+scan_en, clk, rst_n,
+reg_clk, reg_rst_n,
+reg_req, reg_write,
+reg_addr, reg_wdata,
+reg_ack, reg_rdata
+========================== ===== ======================== =========== ========
+
+The vector pins span the tile ring, and the parameter pins span the width of
+the parameter-store block, west halo included. The west pins stay below the
+tile ring, whose banks block M4 along the rest of the edge. A port that has
+no place in this plan stops the floorplan stage with an error.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 that also
+cross the SRAMs, and straps on M7 that are the block's supply pins. Each M5
+strap that crosses an SRAM joins the SRAM's M4 supply stripes by a via. All
+offsets count from the lower-left corner of the core, and each strap pair
+starts with VSS.
+
+===== ============= =========== ============ =========== ============
+Layer Use           Width (um)  Pitch (um)   Offset (um) Spacing (um)
+===== ============= =========== ============ =========== ============
+M1    rails         0.018       row          on the rows
+M2    rails         0.018       row          on the rows
+M5    straps        0.120       5.4          0.300       0.072
+M6    straps        0.288       5.4          0.513       0.096
+M7    straps, pins  0.544       10.8         2.700       5.4 centres
+===== ============= =========== ============ =========== ============
+
+The M7 straps run the full height of the core, from y = 1.08 to 146.34 um in
+die coordinates. Their centres are:
+
+- VSS, 22 straps at x = 3.78 + 10.8 k um for k = 0 to 21 (3.78 to 230.58 um)
+- VDD, 21 straps at x = 9.18 + 10.8 k um for k = 0 to 20 (9.18 to 225.18 um)
+
+The IR analysis feeds the supply at points on these straps. The vias from M6
+to M7 are drawn with a cut pitch of 0.078 um, because the default array puts
+the cuts closer than the 0.045 um spacing that the DRC deck requires.
+
+Taps and rows
+-------------
+
+Rows are cut 2 um around every macro. Each row piece gets a tap cell
+(TAPCELL_ASAP7_75t_L) at both ends, and the taps in between form a
+checkerboard, 50 um apart along a row and shifted by 25 um from one row to
+the next. Every cell is then within 25 um of a tap, inside the 30 um that the
+kit allows. The 6 um rows of the ring channels are tapped by their end cells.
+The floorplan holds 1,541 row pieces, 1,714 end taps and 1,437 other taps.
+
+Scan
+----
+
+After the floorplan every flip-flop with a scan twin of the same drive and
+flavour is replaced under its own name: DFFHQNx1 to x3 by SDFHx1 to x3, and
+DFFLQNx1 to x3 by SDFLx1 to x3. D, CLK and QN keep their nets, and SE joins
+scan_en. The two stages of each synchronizer (the registers stage1 and stage2
+of ``mfit_sync`` and ``mfit_reset_sync``) stay plain flip-flops outside every
+chain, so no register anywhere else may take those names. A flip-flop without
+a scan twin stops the stage with an error.
+
+After a first global placement the scan flip-flops are stitched by location.
+Each one is assigned to a clock by tracing its clock pin back through buffers
+and clock gates to a port. The reg_clk flip-flops form chain 15, and the clk
+flip-flops are cut into 15 bands of equal count from south to north, chain 0
+in the south. Each chain runs east along the upper half of its band and back
+west along the lower half, so that it starts and ends near the west edge.
+Falling-edge flip-flops would go last in their chain. Each QN drives the next
+SI, so the chain inverts at every flip-flop.
+
+======= ======= ===============
+Chains  Clock   Length
+======= ======= ===============
+0 to 14 clk     1,113 or 1,114
+15      reg_clk 82
+======= ======= ===============
+
+The placement stage writes the order to ``build/mfit/place/chains.txt``. A
+header line ``chain N CLOCK LENGTH scan_in[N] scan_out[N]`` opens each chain
+and is followed by its flip-flops from scan_in to scan_out, one netlist name a
+line. The placement repair gives scan_en a buffer tree, with about 850
+buffers in 15 levels and no more than 47 loads on a net.
+
+Placement
+---------
+
+The placement stage reads the floorplan, runs a quick global placement for
+the stitching, and then a timing-driven and routability-driven global
+placement at a target density of 0.70. Design repair and setup repair follow
+at the slow corner (SS, LVT libraries first), with the functional constraints,
+ideal clocks, 5% derates and 27 ps of setup uncertainty. The scan flip-flops
+and the clock gates are timed like every other cell. After legalization a
+second setup repair and legalization recover what the moves cost.
+
+The flow was judged on an earlier synthesis of the RTL (87,528 cells) and
+then run on the first full synthesis. Both changes below come from the first
+of these runs.
+
+========================== ============== ========== ======= ===== ======
+Netlist                    Scan flops     WNS (ps)   TNS     SLVT  Time
+                           sized, second
+                           repair
+========================== ============== ========== ======= ===== ======
+Earlier, 87,528 cells      no             -37.6      -463 ps 9.9%  76 s
+Earlier, 87,528 cells      yes            +22.7      0       7.5%  98 s
+First full, 89,158 cells   no             +7.6       0       8.9%  52 s
+First full, 89,158 cells   yes            +9.2       0       7.2%  51 s
+========================== ============== ========== ======= ===== ======
+
+WNS is read at the slow corner after legalization, and times are for four
+threads. In the first run the scan flip-flops kept the size that synthesis
+gave their plain twins, because the cell list that bars scan flip-flops from
+synthesis also barred them from repair. Its worst paths started at SDFHx1
+cells driving long wires in the lanes (126 ps from clock to QN on the worst
+one). Repair may now size the scan flip-flops and change their flavour. The
+same run lost 54 ps in legalization (from +16.6 ps after repair to -37.6 ps),
+which a second repair after legalization wins back. On the first full
+synthesis legalization cost 10 ps and the second repair had nothing left to
+do. The worst paths that remain end in the moment and quadratic-form
+registers of the lanes. The link ports keep over 140 ps (par_ready to the
+output register), and 68% of the core is used after placement.
+
+At the end of global placement the routing estimate puts the top 1% of
+edges at 0.99 of their capacity, and the top 5% at 0.86 horizontally and
+0.79 vertically. A global route of the placed block on M2 to M7 ends with no
+overflow and uses 26% of the tracks.
+
+The stage writes ``mfit.odb``, ``mfit.def`` (for the early sign-off run and
+for pictures) and ``mfit.v`` to ``build/mfit/place/``, and prints the worst
+paths, the density of each region, the share of each threshold flavour and
+the levels of the scan-enable tree. ``make images`` draws ``layout.png`` and
+a placement density map, ``density.png``, into the same folder.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF, the synthesized
+netlist and the chain file, and fails with a line for each target that is
+missed:
+
+- the die is 1.6 times as wide as tall, within 1%, and the core equals the
+  frozen outline
+- the synthesized cells and macros fill the core to 63%, within 2 points
+- there are 8 ring and 2 store macros, each in R0 or MY, inside the core, on
+  the manufacturing grid and with its pins on the M4 tracks, the ring in four
+  facing pairs across its channel and the store facing west and flush with
+  the south and east edges
+- no standard cell lies in a halo, and no two macros come closer than it
+- the north edge holds exactly the link pins in the frozen order, all other
+  pins lie on the west edge, and every signal pin is on M2 to M7
+- signals are routed up to M7, no supply wire lies above it, and the supply
+  pins are M7 straps
+- there are 16 chains, each linked from its scan_in through every listed
+  flip-flop to its scan_out with no odd number of inverters, chain 15 on
+  reg_clk and the others on clk, with no synchronizer stage, and every other
+  flip-flop is a scan flip-flop in exactly one chain
+
+You can point it at another layout with ``CHECK_DEF`` and ``CHECK_CHAINS``.
+On a copy of the placed DEF in which vec_data[3] and vec_data[4] had swapped
+places, it reported the fourth pin from the west as vec_data[4] where
+vec_data[3] belongs, and exited with 1.

@@ -1,0 +1,61 @@
+# MFIT flow settings
+
+# Design and platform
+export DESIGN_NAME = mfit
+export PLATFORM = asap7
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export SDC_FILE = constraints/mfit_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_NETLIST_FILES = build/mfit/synth/mfit.v
+
+# Cells that no stage may add. The small cells are the platform's own bar,
+# scan flops and clock gates come in by instance or by the scan swap, and
+# the other flops have no scan twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
+# Timing corners, slow then fast
+export CORNERS = slow fast
+
+# Floorplan
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+export MACRO_PLACE_HALO = 2 2
+export RING_BAND = 10.0
+export RING_CHANNEL = 10.0
+export STORE_CHANNEL = 18.0
+export SOLVER_COLUMN_WIDTH = 19.0
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# Power grid
+export PDN_TCL = flow/pdn.tcl
+export PDN_M7_PITCH = 10.8
+export PDN_M7_OFFSET = 2.7
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair margins in ps, the library's unit
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,126 @@
+# Placement stage
+
+source [file join [file dirname [info script]] common.tcl]
+set stage_start [clock seconds]
+file mkdir $place_dir
+
+proc step_done {name start} {
+    puts [format "%s took %d s" $name [expr {[clock seconds] - $start}]]
+}
+
+print_stage "read the floorplan"
+read_db $floorplan_db
+read_slow_corner
+read_sdc $sdc_file
+layout_settings
+
+# Scan twins are barred from synthesis only. Once swapped in, repair may size
+# them and change their threshold flavour like any other cell.
+unset_dont_use {SDFH* SDFL*}
+set density [setting PLACE_DENSITY 0.70]
+
+print_stage "first global placement"
+set start [clock seconds]
+global_placement -density $density
+step_done "first global placement" $start
+
+print_stage "scan chains"
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+print_stage "global placement"
+set start [clock seconds]
+global_placement -timing_driven -routability_driven -density $density
+step_done "global placement" $start
+
+print_stage "repair design"
+set start [clock seconds]
+estimate_parasitics -placement
+
+# The functional constraints hold scan_en at 0, and repair leaves the net of
+# a constant port unbuffered. Lift the case while repairing so that the scan
+# enables get a buffer tree, then set it back as the constraints have it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+step_done "repair design" $start
+
+print_stage "repair timing"
+set start [clock seconds]
+repair_timing -setup
+step_done "repair timing" $start
+
+print_stage "detailed placement"
+set start [clock seconds]
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+step_done "detailed placement" $start
+
+# Legalizing moves cells off the places that repair timed, which costs the
+# deep lane paths tens of ps. Repair once more on the legal placement.
+print_stage "repair timing after legalization"
+set start [clock seconds]
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+step_done "second repair" $start
+
+print_stage "report"
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_region_density
+
+# Threshold flavours of the standard cells, taps aside
+set flavours [dict create L 0 R 0 SL 0]
+set cells 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+        incr cells
+    }
+}
+dict for {flavour count} $flavours {
+    puts [format "%-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+# Scan enable tree, level by level from the port
+set level_nets [list [[[block] findBTerm scan_en] getNet]]
+set level 0
+while {[llength $level_nets] > 0} {
+    set next {}
+    set loads 0
+    set largest 0
+    foreach net $level_nets {
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr fanout
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            } else {
+                incr loads
+            }
+        }
+        set largest [expr {max($largest, $fanout)}]
+    }
+    puts [format "scan_en level %d: %4d nets, %5d enable pins, largest fanout %d" \
+        $level [llength $level_nets] $loads $largest]
+    set level_nets $next
+    incr level
+}
+
+write_db [file join $place_dir $design.odb]
+write_def [file join $place_dir $design.def]
+write_verilog [file join $place_dir $design.v]
+puts [format "placement done in %d s" [expr {[clock seconds] - $stage_start}]]
