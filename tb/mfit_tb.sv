@@ -1,0 +1,1631 @@
+// MFIT top-level testbench
+
+`timescale 1ns/1ps
+
+module mfit_tb;
+
+    // Register map
+    localparam logic [11:0] ADDR_ID           = 12'h000;
+    localparam logic [11:0] ADDR_BUILD        = 12'h001;
+    localparam logic [11:0] ADDR_CTRL         = 12'h002;
+    localparam logic [11:0] ADDR_COMMIT       = 12'h003;
+    localparam logic [11:0] ADDR_STATUS       = 12'h004;
+    localparam logic [11:0] ADDR_ERROR        = 12'h005;
+    localparam logic [11:0] ADDR_STG_GEOMETRY = 12'h008;
+    localparam logic [11:0] ADDR_STG_PASSES   = 12'h009;
+    localparam logic [11:0] ADDR_STG_WSCALE   = 12'h00A;
+    localparam logic [11:0] ADDR_STG_PRIOR    = 12'h00B;
+    localparam logic [11:0] ADDR_FRAME_COUNT  = 12'h020;
+    localparam logic [11:0] ADDR_LATENCY_MAX  = 12'h025;
+    localparam logic [11:0] ADDR_STG_TABLE    = 12'h040;
+
+    localparam logic [31:0] ID_VALUE       = 32'h4D46_4954;
+    localparam logic [31:0] GEOMETRY_RESET = 32'h00C0_0100;
+    localparam logic [31:0] WSCALE_RESET   = 32'h0000_0100;
+
+    localparam real REG_PERIOD_NS = 5.0;
+
+    // Drive inputs a little after the sampling edge. Verilator applies a timed process's
+    // nonblocking writes before the design's clocked blocks run, so inputs driven on the
+    // edge itself would be seen one cycle early.
+    localparam real DRIVE_DELAY_NS = 0.1;
+
+    // Wait limits, in reg_clk cycles for the acknowledge and clk cycles otherwise
+    localparam int REG_ACK_LIMIT    = 2000;
+    localparam int TILE_LIMIT       = 200000;
+    localparam int BEAT_LIMIT       = 200000;
+    localparam int POLL_LIMIT       = 300000;
+    localparam int WATCHDOG_CYCLES  = 1000000;
+
+    // Modes of par_ready
+    localparam int READY_ALWAYS   = 0;
+    localparam int READY_LIGHT    = 1;
+    localparam int READY_HEAVY    = 2;
+    localparam int READY_BOUNDARY = 3;
+
+    // Ports
+    logic         clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         vec_valid = 1'b0;
+    logic [63:0]  vec_data = '0;
+    logic         vec_ready;
+    logic         par_valid;
+    logic [127:0] par_data;
+    logic         par_ready = 1'b0;
+    logic         reg_clk = 1'b0;
+    logic         reg_rst_n = 1'b0;
+    logic         reg_req = 1'b0;
+    logic         reg_write = 1'b0;
+    logic [11:0]  reg_addr = '0;
+    logic [31:0]  reg_wdata = '0;
+    logic         reg_ack;
+    logic [31:0]  reg_rdata;
+    logic         scan_en = 1'b0;
+    logic [15:0]  scan_in = '0;
+    logic [15:0]  scan_out;
+
+    mfit dut (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .vec_valid(vec_valid),
+        .vec_data (vec_data),
+        .vec_ready(vec_ready),
+        .par_valid(par_valid),
+        .par_data (par_data),
+        .par_ready(par_ready),
+        .reg_clk  (reg_clk),
+        .reg_rst_n(reg_rst_n),
+        .reg_req  (reg_req),
+        .reg_write(reg_write),
+        .reg_addr (reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack  (reg_ack),
+        .reg_rdata(reg_rdata),
+        .scan_en  (scan_en),
+        .scan_in  (scan_in),
+        .scan_out (scan_out)
+    );
+
+    // Run settings
+    string test_name = "workload";
+    string case_name = "";
+    int    seed = 1;
+    real   clk_period_ns = 0.9;
+    bit    stall_mode = 1'b0;
+    int    ready_mode = READY_LIGHT;
+
+    int    errors = 0;
+    bit    finished = 1'b0;
+    longint cycle = 0;
+    int unsigned random_state = 32'h2545_F491;
+
+    // Clocks
+    initial begin
+        real period;
+        period = 0.9;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            period = 0.9;
+        end
+        clk_period_ns = period;
+        forever #(period / 2.0) clk = ~clk;
+    end
+
+    // Offset reg_clk by a phase that the seed sets, because the two clocks are asynchronous.
+    initial begin
+        int phase_seed;
+        real phase;
+        phase_seed = 1;
+        if (!$value$plusargs("seed=%d", phase_seed)) begin
+            phase_seed = 1;
+        end
+        phase = ((phase_seed * 7919 + 1303) % 4999) / 1000.0 + 0.001;
+        #(phase);
+        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // Random numbers
+    function automatic int unsigned next_random();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(next_random() % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(int per_mille);
+        return (next_random() % 1000) < per_mille;
+    endfunction
+
+    function automatic real random_phase();
+        return 0.05 + 0.9 * real'(next_random() % 1000) / 1000.0;
+    endfunction
+
+    // Reporting
+    function automatic string now();
+        return $sformatf("[%11.3f ns]", $realtime);
+    endfunction
+
+    function automatic void error(string message);
+        errors++;
+        if (errors <= 40) begin
+            $display("%s ERROR %s", now(), message);
+        end else if (errors == 41) begin
+            $display("%s ERROR further errors are counted but not printed", now());
+        end
+    endfunction
+
+    function automatic void note(string message);
+        $display("%s %s", now(), message);
+    endfunction
+
+    function automatic string beat_fields(logic [127:0] beat);
+        return $sformatf("a0 %05h a1 %05h a2 %05h a3 %05h a4 %05h a5 %05h first %b last %b fallback %b top %02h",
+                         beat[19:0], beat[39:20], beat[59:40], beat[79:60], beat[99:80], beat[119:100],
+                         beat[120], beat[121], beat[122], beat[127:123]);
+    endfunction
+
+    task automatic end_run();
+        if (!finished) begin
+            finished = 1'b1;
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL (%0d errors)", errors);
+            end
+            $finish;
+        end
+    endtask
+
+    // Watchdog
+    initial begin
+        int limit;
+        limit = WATCHDOG_CYCLES;
+        void'($value$plusargs("watchdog=%d", limit));
+        repeat (limit) @(posedge clk);
+        error($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, limit));
+        end_run();
+    end
+
+    // ------------------------------------------------------------------
+    // Core-side monitor: reset window, X checks and the parameter link
+
+    int          core_low_edges = 0;
+    int          core_high_edges = 0;
+    int          core_last_spell = 0;
+    bit          core_quiet = 1'b0;
+    bit          core_judged = 1'b0;
+    bit          previous_normal = 1'b0;
+    logic        previous_par_valid = 1'b0;
+    logic        previous_par_ready = 1'b0;
+    logic [127:0] previous_par_data = '0;
+    logic        previous_vec_valid = 1'b0;
+    logic        previous_vec_ready = 1'b0;
+    logic [63:0] previous_vec_data = '0;
+    longint      last_progress_cycle = 0;
+    int          tiles_accepted = 0;
+
+    // Beat checking
+    logic [127:0] expected_beats[$];
+    int          expected_next = 0;
+    bit          compare_active = 1'b0;
+    int          beats_received = 0;
+    int          free_beats = 0;
+    int          frame_beat = 0;
+    int          frames_seen = 0;
+    int          mismatches_printed = 0;
+
+    // Workload windows
+    int          workload_state = 0;
+    longint      row_first_cycle[0:255];
+    real         row_cycles = 0.0;
+    bit          row_cycles_valid = 1'b0;
+    real         full_end_ns = 0.0;
+    bit          idle_marker_seen = 1'b0;
+    bit          idle_start_printed = 1'b0;
+    bit          preview_end_printed = 1'b0;
+
+    function automatic void print_figure(string name, real value);
+        $display("FIGURE %s %0.3f", name, value);
+    endfunction
+
+    function automatic void workload_beat(logic [127:0] beat);
+        int row;
+        if (workload_state == 1 && beat[120]) begin
+            workload_state = 2;
+        end
+        if (workload_state == 2) begin
+            row = frame_beat / 16;
+            if (frame_beat % 16 == 0 && row < 256) begin
+                row_first_cycle[row] = cycle;
+            end
+            if (beat[121]) begin
+                int rows;
+                int first_row;
+                int last_row;
+                rows = (frame_beat + 1) / 16;
+                first_row = 4;
+                last_row = rows - 4;
+                full_end_ns = $realtime;
+                print_figure("full_end_ns", full_end_ns);
+                if (last_row <= first_row) begin
+                    error($sformatf("sustained frame has %0d tile rows, too few to measure the row period", rows));
+                end else begin
+                    row_cycles = real'(row_first_cycle[last_row] - row_first_cycle[first_row])
+                                 / real'(last_row - first_row);
+                    row_cycles_valid = 1'b1;
+                    note($sformatf("sustained frame: %0d tile rows, rows %0d to %0d at %0.1f clk cycles a row",
+                                   rows, first_row, last_row, row_cycles));
+                    $display("FIGURE row_cycles %0.1f", row_cycles);
+                end
+                if (idle_marker_seen && !idle_start_printed) begin
+                    print_figure("idle_start_ns", full_end_ns);
+                    idle_start_printed = 1'b1;
+                end
+                workload_state = 3;
+            end
+        end else if (workload_state == 4 && beat[120]) begin
+            workload_state = 5;
+        end
+        if (workload_state == 5 && beat[121]) begin
+            print_figure("preview_end_ns", $realtime);
+            preview_end_printed = 1'b1;
+            workload_state = 6;
+        end
+    endfunction
+
+    function automatic void take_beat(logic [127:0] beat);
+        last_progress_cycle = cycle;
+        if (!compare_active) begin
+            free_beats++;
+            return;
+        end
+        if (beat[120]) begin
+            frame_beat = 0;
+        end
+        workload_beat(beat);
+        if (expected_next >= expected_beats.size()) begin
+            error($sformatf("extra beat %0d: %032h", beats_received, beat));
+        end else if (beat !== expected_beats[expected_next]) begin
+            error($sformatf("beat %0d differs: got %032h, expected %032h", beats_received, beat,
+                            expected_beats[expected_next]));
+            if (mismatches_printed < 8) begin
+                mismatches_printed++;
+                $display("    got      %s", beat_fields(beat));
+                $display("    expected %s", beat_fields(expected_beats[expected_next]));
+            end
+        end
+        expected_next++;
+        beats_received++;
+        frame_beat++;
+        if (beat[121]) begin
+            frames_seen++;
+            note($sformatf("frame %0d complete, %0d beats so far", frames_seen, beats_received));
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        bit quiet;
+        bit normal;
+
+        // Count edges of the core reset
+        if (rst_n === 1'b0) begin
+            core_low_edges = core_low_edges + 1;
+            core_high_edges = 0;
+            core_last_spell = core_low_edges;
+        end else begin
+            core_low_edges = 0;
+            core_high_edges = core_high_edges + 1;
+        end
+
+        // Handshake outputs must be low from the third edge after rst_n falls to the second after it rises.
+        quiet = (rst_n === 1'b0 && core_low_edges >= 3) ||
+                (rst_n === 1'b1 && core_high_edges <= 2 && core_last_spell >= 2);
+        core_quiet = quiet;
+        if (quiet) begin
+            core_judged = 1'b1;
+        end
+        normal = core_judged && !quiet && rst_n === 1'b1;
+
+        if (core_judged) begin
+            if ($isunknown(vec_ready)) begin
+                error("vec_ready is unknown");
+            end
+            if ($isunknown(par_valid)) begin
+                error("par_valid is unknown");
+            end else if (par_valid === 1'b1 && $isunknown(par_data)) begin
+                error($sformatf("par_data is unknown while par_valid is high: %032h", par_data));
+            end
+        end
+
+        if (quiet) begin
+            if (vec_ready !== 1'b0) begin
+                error("vec_ready is high while the core reset is in effect");
+            end
+            if (par_valid !== 1'b0) begin
+                error("par_valid is high while the core reset is in effect");
+            end
+        end
+
+        // Check the parameter link protocol
+        if (normal && previous_normal && previous_par_valid === 1'b1 && previous_par_ready !== 1'b1) begin
+            if (par_valid !== 1'b1) begin
+                error("par_valid dropped without a transfer");
+            end else if (par_data !== previous_par_data) begin
+                error($sformatf("par_data changed while waiting: %032h became %032h", previous_par_data, par_data));
+            end
+        end
+        if (normal && par_valid === 1'b1 && par_data[127:123] !== 5'd0) begin
+            error($sformatf("par_data bits [127:123] are not zero: %032h", par_data));
+        end
+
+        // Check the bench's own side of the vector link
+        if (normal && previous_normal && previous_vec_valid === 1'b1 && previous_vec_ready !== 1'b1 &&
+            (vec_valid !== 1'b1 || vec_data !== previous_vec_data)) begin
+            error("the bench withdrew or changed a tile before its transfer");
+        end
+
+        if (normal && vec_valid === 1'b1 && vec_ready === 1'b1) begin
+            tiles_accepted = tiles_accepted + 1;
+            last_progress_cycle = cycle;
+        end
+        if (core_judged && par_valid === 1'b1 && par_ready === 1'b1) begin
+            take_beat(par_data);
+        end
+
+        previous_normal = normal;
+        previous_par_valid = par_valid;
+        previous_par_ready = par_ready;
+        previous_par_data = par_data;
+        previous_vec_valid = vec_valid;
+        previous_vec_ready = vec_ready;
+        previous_vec_data = vec_data;
+    end
+
+    // ------------------------------------------------------------------
+    // Register-side monitor: reset window, X checks and the handshake
+
+    int          reg_low_edges = 0;
+    int          reg_high_edges = 0;
+    int          reg_last_spell = 0;
+    bit          reg_quiet = 1'b0;
+    bit          reg_judged = 1'b0;
+    bit          previous_reg_normal = 1'b0;
+    logic        previous_reg_ack = 1'b0;
+    logic [31:0] previous_reg_rdata = '0;
+
+    always @(posedge reg_clk) begin
+        bit quiet;
+        bit normal;
+
+        if (reg_rst_n === 1'b0) begin
+            reg_low_edges = reg_low_edges + 1;
+            reg_high_edges = 0;
+            reg_last_spell = reg_low_edges;
+        end else begin
+            reg_low_edges = 0;
+            reg_high_edges = reg_high_edges + 1;
+        end
+
+        quiet = (reg_rst_n === 1'b0 && reg_low_edges >= 3) ||
+                (reg_rst_n === 1'b1 && reg_high_edges <= 2 && reg_last_spell >= 2);
+        reg_quiet = quiet;
+        if (quiet) begin
+            reg_judged = 1'b1;
+        end
+        normal = reg_judged && !quiet && reg_rst_n === 1'b1;
+
+        if (reg_judged) begin
+            if ($isunknown(reg_ack)) begin
+                error("reg_ack is unknown");
+            end else if (reg_ack === 1'b1 && reg_addr < 12'h800 && $isunknown(reg_rdata)) begin
+                error($sformatf("reg_rdata is unknown while reg_ack is high: %08h", reg_rdata));
+            end
+        end
+
+        if (quiet && reg_ack !== 1'b0) begin
+            error("reg_ack is high while the register reset is in effect");
+        end
+
+        // Check the four-phase handshake
+        if (normal && previous_reg_ack !== 1'b1 && reg_ack === 1'b1 && reg_req !== 1'b1) begin
+            error("reg_ack rose without reg_req");
+        end
+        if (normal && previous_reg_normal) begin
+            if (previous_reg_ack === 1'b1 && reg_ack === 1'b0 && reg_req === 1'b1) begin
+                error("reg_ack fell while reg_req was still high");
+            end
+            if (previous_reg_ack === 1'b1 && reg_ack === 1'b1 && reg_rdata !== previous_reg_rdata) begin
+                error($sformatf("reg_rdata changed while reg_ack was high: %08h became %08h",
+                                previous_reg_rdata, reg_rdata));
+            end
+        end
+
+        previous_reg_normal = normal;
+        previous_reg_ack = reg_ack;
+        previous_reg_rdata = reg_rdata;
+    end
+
+    // ------------------------------------------------------------------
+    // Register port driver
+
+    bit port_owned = 1'b0;
+    int requests_raised = 0;
+    bit ack_seen = 1'b0;
+
+    task automatic claim_port();
+        while (port_owned) begin
+            @(posedge reg_clk);
+        end
+        port_owned = 1'b1;
+    endtask
+
+    task automatic release_port();
+        port_owned = 1'b0;
+    endtask
+
+    // Carry out one four-phase access on a claimed port; done is 0 when a register reset cut it short.
+    task automatic register_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     output logic [31:0] rdata, output bit done);
+        int waited;
+        done = 1'b0;
+        rdata = 'x;
+        ack_seen = 1'b0;
+
+        // Wait for an idle port on a reg_clk edge
+        @(posedge reg_clk);
+        waited = 0;
+        while (reg_ack !== 1'b0 || reg_rst_n !== 1'b1) begin
+            @(posedge reg_clk);
+            waited++;
+            if (waited > REG_ACK_LIMIT) begin
+                error($sformatf("register port not idle after %0d reg_clk cycles", waited));
+                return;
+            end
+        end
+
+        // Raise the request
+        reg_addr <= #(DRIVE_DELAY_NS) address;
+        reg_write <= #(DRIVE_DELAY_NS) write;
+        reg_wdata <= #(DRIVE_DELAY_NS) write ? data : 32'h0;
+        reg_req <= #(DRIVE_DELAY_NS) 1'b1;
+        requests_raised++;
+
+        // Wait for the acknowledge
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+            if (reg_rst_n !== 1'b1) begin
+                reg_req <= #(DRIVE_DELAY_NS) 1'b0;
+                return;
+            end
+            if (waited > REG_ACK_LIMIT) begin
+                error($sformatf("no reg_ack for the access to 0x%03h (write %0d) after %0d reg_clk cycles",
+                                address, write, waited));
+                reg_req <= #(DRIVE_DELAY_NS) 1'b0;
+                return;
+            end
+        end while (reg_ack !== 1'b1);
+        rdata = reg_rdata;
+        ack_seen = 1'b1;
+        reg_req <= #(DRIVE_DELAY_NS) 1'b0;
+
+        // Wait for the acknowledge to fall
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+            if (reg_rst_n !== 1'b1) begin
+                return;
+            end
+            if (waited > REG_ACK_LIMIT) begin
+                error($sformatf("reg_ack stays high after the access to 0x%03h", address));
+                return;
+            end
+        end while (reg_ack !== 1'b0);
+        done = 1'b1;
+    endtask
+
+    // A task is copied into every caller by Verilator, so one process carries out every access
+    // and the callers only post their requests to it.
+    bit          request_write = 1'b0;
+    logic [11:0] request_address = '0;
+    logic [31:0] request_data = '0;
+    logic [31:0] reply_data = '0;
+    bit          reply_done = 1'b0;
+    int          requests_posted = 0;
+    int          requests_served = 0;
+
+    initial begin
+        forever begin
+            wait (requests_posted != requests_served);
+            register_transfer(request_write, request_address, request_data, reply_data, reply_done);
+            requests_served++;
+        end
+    end
+
+    task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] rdata, output bit done);
+        request_write = write;
+        request_address = address;
+        request_data = data;
+        requests_posted++;
+        wait (requests_served == requests_posted);
+        rdata = reply_data;
+        done = reply_done;
+    endtask
+
+    task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        bit done;
+        claim_port();
+        register_access(1'b1, address, data, unused, done);
+        release_port();
+        if (!done) begin
+            error($sformatf("write of 0x%03h did not complete", address));
+        end
+    endtask
+
+    task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+        bit done;
+        claim_port();
+        register_access(1'b0, address, 32'h0, data, done);
+        release_port();
+        if (!done) begin
+            error($sformatf("read of 0x%03h did not complete", address));
+        end
+    endtask
+
+    task automatic register_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        register_read(address, data);
+        if (data !== expected) begin
+            error($sformatf("%s: register 0x%03h reads %08h, expected %08h", what, address, data, expected));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Vector link driver
+
+    int preview_row_start_valid = 0;
+    longint preview_row_start = 0;
+    bit pacing_rows = 1'b0;
+    bit row_open = 1'b0;
+
+    function automatic int tile_gap();
+        if (!stall_mode) begin
+            return 0;
+        end
+        if (chance(30)) begin
+            return random_range(20, 200);
+        end
+        if (chance(250)) begin
+            return random_range(1, 8);
+        end
+        return 0;
+    endfunction
+
+    // Offer one tile and hold it until the transfer; returns on the clk edge of the transfer.
+    task automatic send_tile(input logic [63:0] word);
+        int gap;
+        int waited;
+        gap = tile_gap();
+
+        if (vec_valid !== 1'b1 || gap > 0) begin
+            vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
+            repeat (gap) @(posedge clk);
+            if (gap == 0) begin
+                @(posedge clk);
+            end
+        end
+
+        // Pace the preview frame at the measured row period
+        if (pacing_rows && !row_open) begin
+            if (preview_row_start_valid != 0) begin
+                longint target;
+                target = preview_row_start + longint'(row_cycles + 0.5);
+                if (cycle < target) begin
+                    vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
+                    while (cycle < target) begin
+                        @(posedge clk);
+                    end
+                end
+            end
+            preview_row_start = cycle;
+            preview_row_start_valid = 1;
+        end
+        row_open = !(word[62] || word[63]);
+
+        vec_data <= #(DRIVE_DELAY_NS) word;
+        vec_valid <= #(DRIVE_DELAY_NS) 1'b1;
+        waited = 0;
+        do begin
+            @(posedge clk);
+            waited++;
+            if (waited > TILE_LIMIT) begin
+                error($sformatf("tile %016h not accepted after %0d clk cycles", word, waited));
+                end_run();
+            end
+        end while (!(vec_ready === 1'b1 && rst_n === 1'b1));
+    endtask
+
+    task automatic stop_tiles();
+        vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Parameter link driver
+
+    int  boundary_stalls[$];
+    int  boundary_next = 0;
+    int  spell_left = 0;
+
+    initial begin
+        forever begin
+            @(posedge clk);
+            par_ready <= #(DRIVE_DELAY_NS) next_ready();
+        end
+    end
+
+    function automatic logic next_ready();
+        if (spell_left > 0) begin
+            spell_left--;
+            return 1'b0;
+        end
+        case (ready_mode)
+            READY_ALWAYS: begin
+                return 1'b1;
+            end
+            READY_LIGHT: begin
+                if (chance(1)) begin
+                    spell_left = random_range(20, 300);
+                end
+                return chance(850);
+            end
+            READY_HEAVY: begin
+                if (chance(4)) begin
+                    spell_left = random_range(50, 1500);
+                end
+                return chance(500);
+            end
+            default: begin
+                // Hold par_ready low across each frame boundary of the case
+                if (boundary_next < boundary_stalls.size() && compare_active &&
+                    beats_received >= boundary_stalls[boundary_next]) begin
+                    spell_left = (boundary_next == 0) ? 6000 : random_range(1500, 4000);
+                    note($sformatf("par_ready held low for %0d cycles at beat %0d", spell_left, beats_received));
+                    boundary_next++;
+                    return 1'b0;
+                end
+                return chance(900);
+            end
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Resets
+
+    task automatic core_reset(input int cycles);
+        real phase;
+        phase = random_phase();
+        @(posedge clk);
+        #(phase * clk_period_ns);
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk);
+        #((phase + (1.0 - phase) * random_phase() * 0.9) * clk_period_ns);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic register_reset(input int cycles);
+        real phase;
+        phase = random_phase();
+        @(posedge reg_clk);
+        #(phase * REG_PERIOD_NS);
+        reg_rst_n = 1'b0;
+        repeat (cycles) @(posedge reg_clk);
+        #((phase + (1.0 - phase) * random_phase() * 0.9) * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+    endtask
+
+    // Apply both resets with random start times and lengths, each at least its own minimum.
+    task automatic both_resets(input bit minimum, input bit together);
+        int core_delay;
+        int reg_delay;
+        int core_cycles;
+        int reg_cycles;
+        core_delay = together ? 0 : random_range(0, 30);
+        reg_delay = together ? 0 : random_range(0, 6);
+        core_cycles = minimum ? 4 : random_range(4, 40);
+        reg_cycles = minimum ? 4 : random_range(4, 10);
+        fork
+            begin
+                repeat (core_delay) @(posedge clk);
+                core_reset(core_cycles);
+            end
+            begin
+                repeat (reg_delay) @(posedge reg_clk);
+                register_reset(reg_cycles);
+            end
+        join
+    endtask
+
+    // Drive random values on every input for a while before any reset, so that no state is assumed.
+    task automatic scramble_inputs(input int cycles);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        repeat (cycles) begin
+            @(posedge clk);
+            vec_valid <= #(DRIVE_DELAY_NS) chance(600);
+            vec_data <= #(DRIVE_DELAY_NS) {next_random(), next_random()};
+            if (chance(200)) begin
+                reg_req <= #(DRIVE_DELAY_NS) chance(500);
+                reg_write <= #(DRIVE_DELAY_NS) chance(500);
+                reg_addr <= #(DRIVE_DELAY_NS) 12'(next_random());
+                reg_wdata <= #(DRIVE_DELAY_NS) next_random();
+            end
+        end
+        vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
+        reg_req <= #(DRIVE_DELAY_NS) 1'b0;
+    endtask
+
+    task automatic power_on_reset();
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
+        reg_req <= #(DRIVE_DELAY_NS) 1'b0;
+        repeat (random_range(5, 8)) @(posedge reg_clk);
+        #(random_phase() * REG_PERIOD_NS);
+        rst_n = 1'b1;
+        #(random_phase() * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+        repeat (2) @(posedge reg_clk);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Test cases
+
+    byte         stim_kind[$];
+    logic [63:0] stim_value[$];
+    logic [31:0] stim_data[$];
+    string       stim_text[$];
+
+    function automatic string strip(string line);
+        int last;
+        last = line.len() - 1;
+        while (last >= 0 && (line[last] == "\n" || line[last] == "\r" || line[last] == " ")) begin
+            last--;
+        end
+        if (last < 0) begin
+            return "";
+        end
+        return line.substr(0, last);
+    endfunction
+
+    task automatic load_case(input string name, output bit loaded);
+        int fd;
+        string line;
+        string token;
+        logic [63:0] first;
+        logic [63:0] second;
+        logic [127:0] beat;
+        int count;
+        int number;
+        int line_number;
+        loaded = 1'b0;
+        stim_kind.delete();
+        stim_value.delete();
+        stim_data.delete();
+        stim_text.delete();
+        expected_beats.delete();
+
+        // Read the stimulus
+        fd = $fopen({"tests/cases/", name, ".stim"}, "r");
+        if (fd == 0) begin
+            error($sformatf("cannot open tests/cases/%s.stim", name));
+            return;
+        end
+        line_number = 0;
+        while ($fgets(line, fd) > 0) begin
+            line_number++;
+            line = strip(line);
+            if (line.len() == 0 || line[0] == "#") begin
+                continue;
+            end
+            first = '0;
+            second = '0;
+            number = 0;
+            token = "";
+            case (line[0])
+                "T": begin
+                    count = $sscanf(line, "%s %h", token, first);
+                    if (count != 2) begin
+                        error($sformatf("%s.stim line %0d unreadable: %s", name, line_number, line));
+                        continue;
+                    end
+                end
+                "C", "R": begin
+                    count = $sscanf(line, "%s %h %h", token, first, second);
+                    if (count != 3) begin
+                        error($sformatf("%s.stim line %0d unreadable: %s", name, line_number, line));
+                        continue;
+                    end
+                end
+                "F", "Q", "I": begin
+                    count = $sscanf(line, "%s %d", token, number);
+                    if (count < 2) begin
+                        error($sformatf("%s.stim line %0d unreadable: %s", name, line_number, line));
+                        continue;
+                    end
+                    first = 64'(number);
+                end
+                "G", "P": begin
+                    token = (line.len() > 2) ? line.substr(2, line.len() - 1) : "";
+                end
+                default: begin
+                    error($sformatf("%s.stim line %0d has an unknown command: %s", name, line_number, line));
+                    continue;
+                end
+            endcase
+            stim_kind.push_back(line[0]);
+            stim_value.push_back(first);
+            stim_data.push_back(second[31:0]);
+            stim_text.push_back(token);
+        end
+        $fclose(fd);
+
+        // Read the expected beats
+        fd = $fopen({"tests/cases/", name, ".exp"}, "r");
+        if (fd == 0) begin
+            error($sformatf("cannot open tests/cases/%s.exp", name));
+            return;
+        end
+        line_number = 0;
+        while ($fgets(line, fd) > 0) begin
+            line_number++;
+            line = strip(line);
+            if (line.len() == 0 || line[0] == "#") begin
+                continue;
+            end
+            count = $sscanf(line, "%h", beat);
+            if (count != 1 || line.len() != 32) begin
+                error($sformatf("%s.exp line %0d unreadable: %s", name, line_number, line));
+                continue;
+            end
+            expected_beats.push_back(beat);
+        end
+        $fclose(fd);
+        note($sformatf("case %s: %0d commands, %0d expected beats", name, stim_kind.size(), expected_beats.size()));
+        loaded = 1'b1;
+    endtask
+
+    // Poll a register until a masked field reads a value
+    task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+        logic [31:0] data;
+        longint start;
+        start = cycle;
+        forever begin
+            register_read(address, data);
+            if ((data & mask) === value) begin
+                break;
+            end
+            if (cycle - start > longint'(POLL_LIMIT)) begin
+                error($sformatf("%s: register 0x%03h still reads %08h after %0d clk cycles", what, address, data,
+                                cycle - start));
+                end_run();
+            end
+        end
+    endtask
+
+    task automatic wait_beats(input int count);
+        longint start;
+        start = cycle;
+        while (beats_received < count) begin
+            @(posedge clk);
+            if (cycle - last_progress_cycle > longint'(BEAT_LIMIT) && cycle - start > longint'(BEAT_LIMIT)) begin
+                error($sformatf("only %0d of %0d beats after %0d clk cycles without progress", beats_received,
+                                count, BEAT_LIMIT));
+                end_run();
+            end
+        end
+    endtask
+
+    // Give up early on missing beats once the block reports nothing left to send
+    task automatic wait_final_beats(input int count);
+        logic [31:0] status;
+        while (beats_received < count) begin
+            repeat (200) @(posedge clk);
+            if (cycle - last_progress_cycle > 5000) begin
+                register_read(ADDR_STATUS, status);
+                if (status[2:0] == 3'b000 && beats_received < count) begin
+                    error($sformatf("block idle with %0d of %0d beats received", beats_received, count));
+                    break;
+                end
+            end
+            if (cycle - last_progress_cycle > longint'(BEAT_LIMIT)) begin
+                error($sformatf("only %0d of %0d beats after %0d clk cycles without progress", beats_received,
+                                count, BEAT_LIMIT));
+                break;
+            end
+        end
+    endtask
+
+    task automatic workload_marker(input string name);
+        case (name)
+            "full": begin
+                workload_state = 1;
+                print_figure("full_start_ns", $realtime);
+            end
+            "idle": begin
+                idle_marker_seen = 1'b1;
+                if (workload_state >= 3 && !idle_start_printed) begin
+                    print_figure("idle_start_ns", $realtime);
+                    idle_start_printed = 1'b1;
+                end
+            end
+            "preview": begin
+                print_figure("idle_end_ns", $realtime);
+                print_figure("preview_start_ns", $realtime);
+                if (!row_cycles_valid) begin
+                    error("the preview frame starts before the row period was measured");
+                end
+                if (workload_state < 3) begin
+                    error("the preview frame starts before the sustained frame has finished");
+                end
+                workload_state = 4;
+                pacing_rows = row_cycles_valid;
+                row_open = 1'b0;
+                preview_row_start_valid = 0;
+            end
+            default: begin
+            end
+        endcase
+    endtask
+
+    // Carry out a loaded case in order and compare every beat.
+    task automatic run_case(input string name);
+        bit loaded;
+        logic [31:0] data;
+        int tiles;
+        load_case(name, loaded);
+        if (!loaded) begin
+            return;
+        end
+        beats_received = 0;
+        expected_next = 0;
+        frame_beat = 0;
+        frames_seen = 0;
+        compare_active = 1'b1;
+        last_progress_cycle = cycle;
+        tiles = 0;
+
+        for (int index = 0; index < stim_kind.size(); index++) begin
+            if (stim_kind[index] != "T") begin
+                stop_tiles();
+            end
+            case (stim_kind[index])
+                "T": begin
+                    send_tile(stim_value[index]);
+                    tiles++;
+                end
+                "C": begin
+                    register_write(stim_value[index][11:0], stim_data[index]);
+                end
+                "R": begin
+                    register_read(stim_value[index][11:0], data);
+                    if (data !== stim_data[index]) begin
+                        error($sformatf("read of 0x%03h gave %08h, expected %08h", stim_value[index][11:0], data,
+                                        stim_data[index]));
+                    end
+                end
+                "F": begin
+                    poll_register(ADDR_FRAME_COUNT, 32'h0000_FFFF, stim_value[index][31:0], "frame count");
+                end
+                "Q": begin
+                    wait_beats(int'(stim_value[index]));
+                    poll_register(ADDR_STATUS, 32'h0000_0007, 32'h0, "quiesce");
+                end
+                "I": begin
+                    repeat (int'(stim_value[index])) @(posedge clk);
+                end
+                "G": begin
+                    note($sformatf("%s: %s", name, stim_text[index]));
+                end
+                "P": begin
+                    note($sformatf("phase %s after %0d tiles", stim_text[index], tiles));
+                    workload_marker(stim_text[index]);
+                end
+                default: begin
+                end
+            endcase
+        end
+        stop_tiles();
+        pacing_rows = 1'b0;
+
+        // Wait for the remaining beats, then allow time for any extra one
+        wait_final_beats(expected_beats.size());
+        repeat (300) @(posedge clk);
+        if (beats_received != expected_beats.size()) begin
+            error($sformatf("case %s: %0d beats received, %0d expected", name, beats_received,
+                            expected_beats.size()));
+        end
+        compare_active = 1'b0;
+        note($sformatf("case %s done: %0d tiles, %0d beats, %0d frames", name, tiles, beats_received, frames_seen));
+    endtask
+
+    // Mark where par_ready is held low in the frames test: a few beats before each frame's last beat.
+    task automatic plan_boundary_stalls(input string name);
+        bit loaded;
+        load_case(name, loaded);
+        boundary_stalls.delete();
+        boundary_next = 0;
+        for (int index = 0; index + 1 < expected_beats.size(); index++) begin
+            if (expected_beats[index][121]) begin
+                boundary_stalls.push_back((index >= 6) ? index - 6 : 0);
+            end
+        end
+        note($sformatf("%0d frame boundaries get a long par_ready stall", boundary_stalls.size()));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Common steps
+
+    task automatic read_build();
+        logic [31:0] data;
+        register_check(ADDR_ID, ID_VALUE, "ID");
+        register_read(ADDR_BUILD, data);
+        if (data[1:0] < 2'd1 || data[31:2] != 0) begin
+            error($sformatf("BUILD reads %08h, expected a lane count of 1 to 3", data));
+        end
+        $display("FIGURE lanes %0d", data[1:0]);
+    endtask
+
+    task automatic report_latency();
+        logic [31:0] data;
+        register_read(ADDR_LATENCY_MAX, data);
+        note($sformatf("longest solve latency %0d clk cycles", data[9:0]));
+        $display("FIGURE param_latency %0d", data[9:0]);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Random traffic for the reset tests
+
+    bit traffic_on = 1'b0;
+    bit register_pause = 1'b0;
+    int traffic_threads = 0;
+
+    function automatic logic [63:0] random_tile();
+        logic [63:0] word;
+        word = {next_random(), next_random()};
+        word[60] = chance(800);
+        word[61] = chance(25);
+        word[62] = chance(60);
+        word[63] = chance(8);
+        return word;
+    endfunction
+
+    task automatic random_tiles();
+        traffic_threads++;
+        while (traffic_on) begin
+            repeat (chance(300) ? random_range(1, 10) : 0) @(posedge clk);
+            vec_data <= #(DRIVE_DELAY_NS) random_tile();
+            vec_valid <= #(DRIVE_DELAY_NS) 1'b1;
+            do begin
+                @(posedge clk);
+                if (!traffic_on && core_quiet) begin
+                    break;
+                end
+            end while (!(vec_ready === 1'b1 && rst_n === 1'b1));
+            vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
+        end
+        traffic_threads--;
+    endtask
+
+    task automatic small_setup();
+        register_write(ADDR_STG_GEOMETRY, {8'd0, 8'(random_range(2, 5)), 7'd0, 9'(random_range(2, 40))});
+        register_write(ADDR_STG_PASSES, 32'(random_range(1, 4)));
+        register_write(ADDR_COMMIT, 32'h1);
+        register_write(ADDR_CTRL, 32'h1);
+    endtask
+
+    task automatic random_register_access();
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [31:0] unused;
+        bit write;
+        bit done;
+        int pick;
+        pick = random_range(0, 99);
+        write = 1'b1;
+        data = next_random();
+        if (pick < 10) begin
+            address = ADDR_STG_GEOMETRY;
+            data = {8'd0, 8'(random_range(1, 6)), 7'd0, 9'(random_range(1, 48))};
+        end else if (pick < 18) begin
+            address = ADDR_COMMIT;
+            data = 32'h1;
+        end else if (pick < 24) begin
+            address = ADDR_CTRL;
+            data = chance(850) ? 32'h1 : 32'h0;
+        end else if (pick < 30) begin
+            address = ADDR_STG_PASSES;
+            data = 32'(random_range(0, 5));
+        end else if (pick < 36) begin
+            address = 12'(ADDR_STG_TABLE + random_range(0, 63));
+            data = 32'(random_range(0, 5000));
+        end else if (pick < 40) begin
+            address = (pick < 38) ? ADDR_STG_WSCALE : ADDR_STG_PRIOR;
+        end else if (pick < 44) begin
+            address = (pick < 42) ? ADDR_ERROR : 12'(12'h020 + random_range(0, 5));
+        end else if (pick < 60) begin
+            write = 1'b0;
+            address = 12'(12'h800 + random_range(0, 2047));
+        end else begin
+            write = 1'b0;
+            address = 12'(random_range(0, 12'h0C0));
+        end
+        claim_port();
+        register_access(write, address, data, unused, done);
+        release_port();
+    endtask
+
+    task automatic random_registers();
+        traffic_threads++;
+        while (traffic_on) begin
+            if (register_pause) begin
+                @(posedge reg_clk);
+                continue;
+            end
+            random_register_access();
+            repeat (random_range(0, 4)) @(posedge reg_clk);
+        end
+        traffic_threads--;
+    endtask
+
+    task automatic start_traffic();
+        traffic_on = 1'b1;
+        register_pause = 1'b0;
+        ready_mode = READY_HEAVY;
+        fork
+            random_tiles();
+            random_registers();
+        join_none
+        #0;
+    endtask
+
+    // Stop the random traffic with a core reset in mid-traffic, which also drops the held tile.
+    task automatic stop_traffic();
+        traffic_on = 1'b0;
+        register_pause = 1'b1;
+        claim_port();
+        core_reset(random_range(4, 12));
+        release_port();
+        while (traffic_threads != 0) begin
+            @(posedge clk);
+        end
+        ready_mode = READY_ALWAYS;
+        spell_left = 0;
+        repeat (20) @(posedge clk);
+    endtask
+
+    // Check the state that a core reset leaves, with an access in the first reg_clk cycle after it ends.
+    task automatic check_after_core_reset();
+        logic [31:0] data;
+        bit done;
+        @(posedge rst_n);
+        register_access(1'b0, ADDR_STG_GEOMETRY, 32'h0, data, done);
+        if (!done || data !== GEOMETRY_RESET) begin
+            error($sformatf("first read after the core reset gave STG_GEOMETRY %08h, expected %08h", data,
+                            GEOMETRY_RESET));
+        end
+        register_access(1'b0, ADDR_CTRL, 32'h0, data, done);
+        if (!done || data !== 32'h0) begin
+            error($sformatf("CTRL reads %08h after the core reset", data));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Core reset in each cycle of a register transfer
+
+    // Measure how many clk cycles an access spans, from the request to the fall of the acknowledge.
+    task automatic measure_transfer(output int span);
+        logic [31:0] data;
+        longint start;
+        start = cycle;
+        register_read(ADDR_ID, data);
+        span = int'(cycle - start);
+    endtask
+
+    task automatic core_reset_in_transfer(input bit write, input int offset, output logic [31:0] outcome,
+                                          output bit acknowledged);
+        logic [31:0] data;
+        logic [31:0] unused;
+        bit done;
+        int raised;
+        acknowledged = 1'b0;
+
+        // Set the register to a known value unless the write itself is under test
+        if (!write) begin
+            register_write(ADDR_STG_WSCALE, 32'h0000_1234);
+        end
+
+        claim_port();
+        raised = requests_raised;
+        fork
+            begin
+                register_access(write, ADDR_STG_WSCALE, 32'h0000_2345, data, done);
+                if (!done) begin
+                    error($sformatf("access with a core reset at offset %0d did not complete", offset));
+                end
+            end
+            begin
+                wait (requests_raised != raised);
+                repeat (offset) @(posedge clk);
+                fork
+                    core_reset(random_range(4, 6));
+                    begin
+                        @(negedge rst_n);
+                        acknowledged = ack_seen;
+                    end
+                join
+            end
+        join
+        release_port();
+        repeat (4) @(posedge clk);
+
+        if (write) begin
+            register_read(ADDR_STG_WSCALE, outcome);
+        end else begin
+            outcome = data;
+        end
+    endtask
+
+    task automatic core_reset_transfer_loop();
+        int span;
+        logic [31:0] outcome;
+        bit acknowledged;
+        string pattern;
+        measure_transfer(span);
+        note($sformatf("core reset in each of %0d clk cycles of a register read, then of a write", span + 2));
+
+        // Reads: the old value once the acknowledge was seen, the reset value while the access was open
+        pattern = "";
+        for (int offset = 0; offset <= span + 1; offset++) begin
+            core_reset_in_transfer(1'b0, offset, outcome, acknowledged);
+            pattern = {pattern, (outcome === 32'h1234) ? "o" : (outcome === WSCALE_RESET) ? "r" : "?"};
+            if (outcome !== 32'h1234 && outcome !== WSCALE_RESET) begin
+                error($sformatf("read with a core reset at offset %0d returned %08h", offset, outcome));
+            end else if (offset == 0 && outcome !== WSCALE_RESET) begin
+                error("read with a core reset in its first cycle returned the value from before the reset");
+            end else if (acknowledged && outcome !== 32'h1234) begin
+                error($sformatf("read acknowledged before the core reset at offset %0d returned %08h", offset,
+                                outcome));
+            end
+        end
+        note($sformatf("read outcomes by offset (o old value, r reset value): %s", pattern));
+
+        // Writes: cleared when the reset follows the acknowledge, applied after the reset while open
+        pattern = "";
+        for (int offset = 0; offset <= span + 1; offset++) begin
+            core_reset_in_transfer(1'b1, offset, outcome, acknowledged);
+            pattern = {pattern, (outcome === 32'h2345) ? "w" : (outcome === WSCALE_RESET) ? "r" : "?"};
+            if (outcome !== 32'h2345 && outcome !== WSCALE_RESET) begin
+                error($sformatf("write with a core reset at offset %0d left %08h", offset, outcome));
+            end else if (offset == 0 && outcome !== 32'h2345) begin
+                error("write with a core reset in its first cycle was lost");
+            end else if (acknowledged && outcome !== WSCALE_RESET) begin
+                error($sformatf("write acknowledged before the core reset at offset %0d survived it", offset));
+            end
+        end
+        note($sformatf("write outcomes by offset (w written, r reset value): %s", pattern));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register reset in each cycle of a register transfer
+
+    task automatic register_reset_transfer_loop(input bit with_core);
+        logic [31:0] data;
+        logic [31:0] outcome;
+        bit done;
+        bit acknowledged;
+        int raised;
+        string pattern;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+
+        if (with_core) begin
+            note("register reset with a core reset in each reg_clk cycle of a write");
+        end else begin
+            note("register reset in each reg_clk cycle of a write");
+        end
+        pattern = "";
+        for (int offset = 0; offset <= 12; offset++) begin
+            old_value = with_core ? WSCALE_RESET : 32'(16'h1100 + offset);
+            new_value = 32'(16'h2200 + offset);
+            if (!with_core) begin
+                register_write(ADDR_STG_WSCALE, old_value);
+            end
+
+            claim_port();
+            raised = requests_raised;
+            acknowledged = 1'b0;
+            fork
+                register_access(1'b1, ADDR_STG_WSCALE, new_value, data, done);
+                begin
+                    wait (requests_raised != raised);
+                    repeat (offset) @(posedge reg_clk);
+                    fork
+                        if (with_core) begin
+                            both_resets(chance(500), chance(300));
+                        end else begin
+                            register_reset(random_range(4, 6));
+                        end
+                        begin
+                            @(negedge rst_n or negedge reg_rst_n);
+                            acknowledged = ack_seen;
+                        end
+                    join
+                end
+            join
+
+            // Read back in the first reg_clk cycle after the reset ends
+            register_access(1'b0, ADDR_STG_WSCALE, 32'h0, outcome, done);
+            release_port();
+            if (!done) begin
+                error($sformatf("read after a register reset at offset %0d did not complete", offset));
+            end
+            pattern = {pattern, (outcome === new_value) ? "w" : (outcome === old_value) ? "o" : "?"};
+            if (outcome !== new_value && outcome !== old_value) begin
+                error($sformatf("write cut by a reset at offset %0d left %08h", offset, outcome));
+            end else if (acknowledged && !with_core && outcome !== new_value) begin
+                error($sformatf("write acknowledged before the register reset at offset %0d was undone", offset));
+            end else if (acknowledged && with_core && outcome !== old_value) begin
+                error($sformatf("write acknowledged before both resets at offset %0d survived them", offset));
+            end
+            repeat (2) @(posedge reg_clk);
+        end
+        note($sformatf("outcomes by offset (w written, o old value): %s", pattern));
+
+        // Reads cut short, each followed by a read in the first cycle after the reset
+        for (int offset = 0; offset <= 10; offset += 2) begin
+            claim_port();
+            raised = requests_raised;
+            fork
+                register_access(1'b0, ADDR_ID, 32'h0, data, done);
+                begin
+                    wait (requests_raised != raised);
+                    repeat (offset) @(posedge reg_clk);
+                    register_reset(random_range(4, 8));
+                end
+            join
+            register_access(1'b0, ADDR_ID, 32'h0, data, done);
+            release_port();
+            if (!done || data !== ID_VALUE) begin
+                error($sformatf("read of ID after a register reset at offset %0d gave %08h", offset, data));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset tests
+
+    // Never assigned: unknown in a four-state simulation only
+    logic four_state_probe;
+
+    task automatic reset_start();
+        // Scramble the state in two-state simulation only, since a four-state start is already unknown.
+        if ($isunknown(four_state_probe)) begin
+            note("four-state simulation: the design starts unknown, no random inputs before the first reset");
+        end else begin
+            note("random inputs before the first reset");
+            scramble_inputs(random_range(40, 200));
+        end
+        power_on_reset();
+        read_build();
+        small_setup();
+        start_traffic();
+    endtask
+
+    // Run the resets case and fire register resets while its tiles stream, to show that the core keeps running.
+    int case_register_resets = 0;
+    bit case_running = 1'b0;
+    bit register_resets_in_case = 1'b0;
+
+    task automatic register_resets_during_case();
+        logic [31:0] data;
+        bit done;
+        while (case_running) begin
+            repeat (random_range(300, 1500)) @(posedge clk);
+            if (!case_running) begin
+                break;
+            end
+            claim_port();
+            register_reset(random_range(4, 10));
+            register_access(1'b0, ADDR_ID, 32'h0, data, done);
+            release_port();
+            if (!done || data !== ID_VALUE) begin
+                error($sformatf("ID reads %08h after a register reset during the case", data));
+            end
+            case_register_resets++;
+        end
+    endtask
+
+    task automatic test_resets_core();
+        reset_start();
+        for (int index = 0; index < 6; index++) begin
+            repeat (random_range(300, 2500)) @(posedge clk);
+            register_pause = 1'b1;
+            claim_port();
+            note($sformatf("core reset %0d in mid-traffic, %0d tiles and %0d beats so far", index + 1,
+                           tiles_accepted, free_beats));
+            fork
+                core_reset(index == 0 ? 4 : random_range(4, 40));
+                check_after_core_reset();
+            join
+            release_port();
+            small_setup();
+            register_pause = 1'b0;
+        end
+
+        note("stopping traffic");
+        stop_traffic();
+        core_reset_transfer_loop();
+
+        note("last core reset, then the resets case from its first cycle");
+        core_reset(4);
+    endtask
+
+    task automatic test_resets_reg();
+        logic [31:0] data;
+        bit done;
+        reset_start();
+        for (int index = 0; index < 8; index++) begin
+            repeat (random_range(100, 1500)) @(posedge clk);
+            register_pause = 1'b1;
+            note($sformatf("register reset %0d in mid-traffic, %0d tiles and %0d beats so far", index + 1,
+                           tiles_accepted, free_beats));
+            register_reset(index == 0 ? 4 : random_range(4, 20));
+            claim_port();
+            register_access(1'b0, ADDR_ID, 32'h0, data, done);
+            release_port();
+            if (!done || data !== ID_VALUE) begin
+                error($sformatf("first read after register reset %0d gave ID %08h", index + 1, data));
+            end
+            register_pause = 1'b0;
+        end
+
+        note("stopping traffic");
+        stop_traffic();
+        register_reset_transfer_loop(1'b0);
+
+        note("both resets, then the resets case with register resets while its tiles stream");
+        both_resets(1'b1, 1'b1);
+        register_resets_in_case = 1'b1;
+    endtask
+
+    task automatic test_resets_both();
+        logic [31:0] data;
+        bit done;
+        reset_start();
+        for (int index = 0; index < 6; index++) begin
+            repeat (random_range(300, 2500)) @(posedge clk);
+            register_pause = 1'b1;
+            claim_port();
+            note($sformatf("both resets %0d in mid-traffic, %0d tiles and %0d beats so far", index + 1,
+                           tiles_accepted, free_beats));
+            both_resets(index < 2, index == 0);
+
+            // Access in the first reg_clk cycle after the register reset ends
+            if (reg_rst_n !== 1'b1) begin
+                @(posedge reg_rst_n);
+            end
+            register_access(1'b0, ADDR_STG_GEOMETRY, 32'h0, data, done);
+            if (!done || data !== GEOMETRY_RESET) begin
+                error($sformatf("first read after both resets gave STG_GEOMETRY %08h", data));
+            end
+            release_port();
+            small_setup();
+            register_pause = 1'b0;
+        end
+
+        note("stopping traffic");
+        stop_traffic();
+        register_reset_transfer_loop(1'b1);
+
+        note("both resets at their minimum, then the resets case");
+        both_resets(1'b1, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main sequence
+
+    task automatic test_case_start();
+        power_on_reset();
+        read_build();
+        if (test_name == "frames") begin
+            plan_boundary_stalls(case_name);
+        end
+    endtask
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        if ($test$plusargs("stall")) begin
+            stall_mode = 1'b1;
+        end
+        random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+        if (random_state == 0) begin
+            random_state = 32'h2545_F491;
+        end
+        void'(next_random());
+        for (int row = 0; row < 256; row++) begin
+            row_first_cycle[row] = 0;
+        end
+
+        case_name = test_name;
+        if (test_name == "resets_core" || test_name == "resets_reg" || test_name == "resets_both" ||
+            test_name == "xcheck") begin
+            case_name = "resets";
+        end
+        void'($value$plusargs("case=%s", case_name));
+
+        case (test_name)
+            "workload": ready_mode = READY_ALWAYS;
+            "stalls": begin
+                ready_mode = READY_HEAVY;
+                stall_mode = 1'b1;
+            end
+            "frames": ready_mode = READY_BOUNDARY;
+            default: ready_mode = READY_LIGHT;
+        endcase
+        #0;
+        note($sformatf("test %s, case %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns, stall mode %0d", test_name,
+                       case_name, seed, clk_period_ns, REG_PERIOD_NS, stall_mode));
+
+        case (test_name)
+            "workload", "stalls", "geometry", "frames", "registers", "degenerate", "xcheck": test_case_start();
+            "resets_core": test_resets_core();
+            "resets_reg": test_resets_reg();
+            "resets_both": test_resets_both();
+            default: error($sformatf("unknown test %s", test_name));
+        endcase
+
+        // Run the case, with register resets alongside in the resets_reg test
+        if (core_judged && !finished) begin
+            case_running = 1'b1;
+            fork
+                begin
+                    run_case(case_name);
+                    case_running = 1'b0;
+                end
+                if (register_resets_in_case) begin
+                    register_resets_during_case();
+                end
+            join
+            if (register_resets_in_case) begin
+                note($sformatf("%0d register resets during the case", case_register_resets));
+                if (case_register_resets == 0) begin
+                    error("no register reset fell inside the case");
+                end
+            end
+        end
+
+        if (test_name == "workload" && !finished) begin
+            if (!preview_end_printed || !idle_start_printed) begin
+                error("the workload case did not give every window edge");
+            end
+        end
+        if (core_judged) begin
+            report_latency();
+        end
+        end_run();
+    end
+
+endmodule
