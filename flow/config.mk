@@ -59,3 +59,25 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Stages after placement, on eight threads
+export LAYOUT_THREADS = 8
+
+# Clock tree stage, times in ps
+export CTS_MAX_SKEW = 30
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_APPLY_NDR = root_only
+
+# Routing stage
+export ROUTE_ADJUSTMENT_LOW = 0.25
+export ROUTE_ADJUSTMENT_HIGH = 0.15
+
+# ECO stage, margins in ps
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+
+# Finishing stage. A gap takes filler of the flavour around it, so each
+# flavour needs its own.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
+                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
