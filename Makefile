@@ -35,7 +35,7 @@ synth:
 	    $(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(RTL)
 
 # Layout stages, each from the database of the one before
-floorplan_inputs = $(BUILD)/synth/mfit.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+floorplan_inputs = $(BUILD)/synth/mfit.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/outline.mk
 floorplan_outputs = $(BUILD)/floorplan/mfit.odb
 place_inputs = $(BUILD)/floorplan/mfit.odb flow/place.tcl flow/scan_stitch.tcl
 place_outputs = $(BUILD)/place/mfit.odb $(BUILD)/place/mfit.def
