@@ -14,21 +14,16 @@ module mfit_int_to_float #(
     output logic                ahead_valid,
     output logic [TAG_BITS-1:0] ahead_tag,
 
-    output logic                out_valid,
-    output logic [31:0]         out_result,
-    output logic [TAG_BITS-1:0] out_tag
+    output logic [31:0]         out_result
 );
 
     logic s1_valid;
-    logic s2_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             s1_valid <= 1'b0;
-            s2_valid <= 1'b0;
         end else begin
             s1_valid <= in_valid;
-            s2_valid <= s1_valid;
         end
     end
 
@@ -71,7 +66,6 @@ module mfit_int_to_float #(
     logic                s2_zero;
     logic                s2_sign;
     logic [7:0]          s2_exp;
-    logic [TAG_BITS-1:0] s2_tag;
 
     always_ff @(posedge s2_clk) begin
         s2_man    <= normal[55:32];
@@ -80,7 +74,6 @@ module mfit_int_to_float #(
         s2_zero   <= (lead == 6'd56);
         s2_sign   <= s1_sign;
         s2_exp    <= 8'd182 - {2'd0, lead};
-        s2_tag    <= s1_tag;
     end
 
     // Round to nearest even
@@ -97,8 +90,5 @@ module mfit_int_to_float #(
             out_result = {s2_sign, s2_exp + {7'd0, rounded[24]}, rounded[22:0]};
         end
     end
-
-    assign out_valid = s2_valid;
-    assign out_tag   = s2_tag;
 
 endmodule

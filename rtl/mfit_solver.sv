@@ -95,9 +95,7 @@ module mfit_solver #(
 
     logic                conv_ahead;
     logic [TAG_BITS-1:0] conv_ahead_tag;
-    logic                conv_out_valid;
     logic [31:0]         conv_result;
-    logic [TAG_BITS-1:0] conv_out_tag;
 
     mfit_int_to_float #(
         .TAG_BITS(TAG_BITS)
@@ -110,9 +108,7 @@ module mfit_solver #(
         .in_tag     ({snap_slot, sum_register(conv_index)}),
         .ahead_valid(conv_ahead),
         .ahead_tag  (conv_ahead_tag),
-        .out_valid  (conv_out_valid),
-        .out_result (conv_result),
-        .out_tag    (conv_out_tag)
+        .out_result (conv_result)
     );
 
     // Release the snapshot in the cycle its last sum is written. The last
@@ -348,6 +344,13 @@ module mfit_solver #(
             assert (!(snap_valid && 32'(snap_slot) >= SLOTS))
                 else $error("snapshot for slot %0d of %0d", snap_slot, SLOTS);
         end
+    end
+
+    for (genvar p = 0; p < PIPES; p++) begin : g_check
+        assert property (@(posedge clk) disable iff (rst)
+                         pipe_out_valid[p] == $past(pipe_ahead[p])
+                         && (!pipe_out_valid[p] || pipe_out_tag[p] == $past(pipe_ahead_tag[p])))
+            else $error("pipeline %0d wrote a result other than announced", p);
     end
 
 endmodule

@@ -222,6 +222,7 @@ module mfit_solver_context (
 
     assign raw_a = bank[read_a];
 
+    // The seed and its square, which is exact and so equals t = mul(y0, y0)
     mfit_rsqrt_seed u_seed (
         .d          (raw_a),
         .seed       (seed),
@@ -289,22 +290,18 @@ module mfit_solver_context (
     end
 
     // Checks
-    logic pipe_to_sum;
-
-    always_ff @(posedge clk) begin
-        pipe_to_sum <= (pipe_ahead[0] && pipe_ahead_reg[4:0] < 5'(SUMS))
-                       || (pipe_ahead[1] && pipe_ahead_reg[9:5] < 5'(SUMS));
-    end
-
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (!(start && state != IDLE))
                 else $error("snapshot for a context that is still solving");
             assert (!(pipe_ahead[0] && pipe_ahead[1]))
                 else $error("two results for one context in one cycle");
-            assert (!(write_from_conv && pipe_to_sum))
-                else $error("pipeline write to a sum register during conversion");
         end
     end
+
+    assert property (@(posedge clk) disable iff (rst)
+                     write_from_conv |-> !$past((pipe_ahead[0] && pipe_ahead_reg[4:0] < 5'(SUMS))
+                                               || (pipe_ahead[1] && pipe_ahead_reg[9:5] < 5'(SUMS))))
+        else $error("pipeline write to a sum register during conversion");
 
 endmodule
