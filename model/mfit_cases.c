@@ -878,6 +878,8 @@ static void case_degenerate(case_summary *summary, const char *folder)
         "motions whose second pass loses every weight, rows with tiles in column 0",
         "only and rows of invalid tiles. An exact affine motion of one pixel per",
         "tile row for the interpolation beyond the first and last row centres.",
+        "A fast pan near the end of the vector range, with one pass, whose first",
+        "row has an FMA result just above a rounding tie.",
         NULL};
     case_writer writer;
     random_source source = {0x5EED0006};
@@ -945,6 +947,24 @@ static void case_degenerate(case_summary *summary, const char *folder)
         tile.dy = -20 - 8 * row;
         list.words[i] = mfit_tile_pack(&tile);
     }
+    send_all(&list);
+    quiesce();
+
+    /*
+     * The seed is chosen so that one FMA in the solve of row 0 is just above
+     * a tie, with its sticky bits only in the lowest 16 bits of the FMA's
+     * 76-bit sum. Rounded as a tie, that result is one unit in the last place
+     * low, the cancellation in the forward substitution of z[4] makes it 64
+     * units, and fields a1 and a4 of the row move by one. Rows alternate
+     * between the two solver contexts, and this row follows an even number
+     * of rows in the case, so it runs in the first context and its pipeline.
+     */
+    label("degenerate: fast pan near the end of the vector range, one pass");
+    configure(40, 3, 1, 0x0100, 0, NULL);
+    random_source tie_source = {0x5EEE3FF8};
+    motion fast = {-13000.0, -30.0, -700.0, 0.0, 14000.0, 50.0, 140.0, 0.0, 0};
+    texture busy = {6, 200, 20, 50, 70, 30, 500};
+    build_frame(&list, &tie_source, &fast, &busy, 40, 3);
     send_all(&list);
     quiesce();
 

@@ -398,6 +398,8 @@ module mfit_tb;
     bit          reg_judged = 1'b0;
     bit          previous_reg_normal = 1'b0;
     logic        previous_reg_ack = 1'b0;
+    logic        previous_reg_req = 1'b0;
+    logic [44:0] previous_reg_fields = '0;
     logic [31:0] previous_reg_rdata = '0;
 
     always @(posedge reg_clk) begin
@@ -433,13 +435,14 @@ module mfit_tb;
             error("reg_ack is high while the register reset is in effect");
         end
 
-        // Check the four-phase handshake
-        if (normal && previous_reg_ack !== 1'b1 && reg_ack === 1'b1 && reg_req !== 1'b1) begin
+        // Check the block's side of the four-phase handshake. The block acts on reg_req as sampled
+        // at the edge before, so reg_ack may rise or fall only after that sample allows it.
+        if (normal && previous_reg_ack !== 1'b1 && reg_ack === 1'b1 && previous_reg_req !== 1'b1) begin
             error("reg_ack rose without reg_req");
         end
         if (normal && previous_reg_normal) begin
-            if (previous_reg_ack === 1'b1 && reg_ack === 1'b0 && reg_req === 1'b1) begin
-                error("reg_ack fell while reg_req was still high");
+            if (previous_reg_ack === 1'b1 && previous_reg_req === 1'b1 && reg_ack !== 1'b1) begin
+                error("reg_ack fell before reg_req fell");
             end
             if (previous_reg_ack === 1'b1 && reg_ack === 1'b1 && reg_rdata !== previous_reg_rdata) begin
                 error($sformatf("reg_rdata changed while reg_ack was high: %08h became %08h",
@@ -447,8 +450,24 @@ module mfit_tb;
             end
         end
 
+        // Check the bench's own side of the handshake
+        if (normal && previous_reg_normal) begin
+            if (previous_reg_req !== 1'b1 && reg_req === 1'b1 && previous_reg_ack !== 1'b0) begin
+                error("the bench raised reg_req while reg_ack was still high");
+            end
+            if (previous_reg_req === 1'b1 && previous_reg_ack !== 1'b1) begin
+                if (reg_req !== 1'b1) begin
+                    error("the bench lowered reg_req before reg_ack rose");
+                end else if ({reg_write, reg_addr, reg_wdata} !== previous_reg_fields) begin
+                    error("the bench changed reg_write, reg_addr or reg_wdata before reg_ack rose");
+                end
+            end
+        end
+
         previous_reg_normal = normal;
         previous_reg_ack = reg_ack;
+        previous_reg_req = reg_req;
+        previous_reg_fields = {reg_write, reg_addr, reg_wdata};
         previous_reg_rdata = reg_rdata;
     end
 
