@@ -126,9 +126,9 @@ module mfit_accumulator #(
 
     // Check that only the first tile of the next pass enters the loop in the
     // cycle the snapshot is loaded, because any other tile would overlap passes.
-    pass_overlap: assert property (@(posedge clk) disable iff (rst) load & accumulate |-> clear);
+    pass_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) load & accumulate |-> clear);
 
     // Check that the solver has taken the snapshot before the next one loads
-    snapshot_overwrite: assert property (@(posedge clk) disable iff (rst) load |-> ~snap_valid);
+    snapshot_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) load |-> ~snap_valid);
 
 endmodule

@@ -347,7 +347,7 @@ module mfit_solver #(
     end
 
     for (genvar p = 0; p < PIPES; p++) begin : g_check
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
                          pipe_out_valid[p] == $past(pipe_ahead[p])
                          && (!pipe_out_valid[p] || pipe_out_tag[p] == $past(pipe_ahead_tag[p])))
             else $error("pipeline %0d wrote a result other than announced", p);

@@ -299,7 +299,7 @@ module mfit_solver_context (
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      write_from_conv |-> !$past((pipe_ahead[0] && pipe_ahead_reg[4:0] < 5'(SUMS))
                                                || (pipe_ahead[1] && pipe_ahead_reg[9:5] < 5'(SUMS))))
         else $error("pipeline write to a sum register during conversion");
