@@ -63,8 +63,7 @@ export MAX_ROUTING_LAYER = M7
 # Stages after placement, on eight threads
 export LAYOUT_THREADS = 8
 
-# Clock tree stage, times in ps
-export CTS_MAX_SKEW = 30
+# Clock tree stage
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_APPLY_NDR = root_only

@@ -1,0 +1,230 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_common.tcl]
+layout_threads
+set stage_start [clock seconds]
+set out_dir [file join $build cts]
+file mkdir $out_dir
+
+print_stage "read the placement"
+read_db [file join $place_dir $design.odb]
+read_corners
+read_sdc $sdc_file
+layout_settings
+unset_dont_use {SDFH* SDFL*}
+
+# Estimate clock wires on M5, where the tree is routed, not at the
+# platform's average of all layers (51 ohm/um against 19 on M5).
+set_wire_rc -clock -layer M5
+
+# Give every signal port a buffer or inverter of its own, because the
+# synthesized netlist ties some ports straight to gates and flip-flops.
+# The buffers are kept from repair, which would take out those on the
+# reset inputs as of no use to timing.
+print_stage "port buffers"
+set port_buffer [setting PORT_BUFFER_CELL BUFx4_ASAP7_75t_L]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+proc buffer_or_inverter {pin} {
+    return [regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]
+}
+
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    set name [$port getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
+        continue
+    }
+    set direction [$port getIoType]
+    set bare {}
+    foreach pin [$net getITerms] {
+        if {[buffer_or_inverter $pin]} {
+            continue
+        }
+        if {$direction eq "INPUT" || [$pin isOutputSignal]} {
+            lappend bare $pin
+        }
+    }
+    if {[llength $bare] == 0} {
+        continue
+    }
+
+    # Split the net at the port and join the halves by a buffer beside it
+    set base [regsub -all {[][]} $name _]
+    set outer [odb::dbNet_create [block] "${base}_port"]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] "${base}_port_buffer"]
+    if {$direction eq "INPUT"} {
+        $port connect $outer
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $net
+    } else {
+        $port connect $outer
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $outer
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [[block] getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts "  $name ($direction) now meets [$buffer getName]"
+}
+detailed_placement
+
+# Take the SRAM clock pins off the clock net, so that the tree builder puts
+# them on the register tree later instead of on a macro tree of their own.
+print_stage "SRAM clock pins"
+set sram_pins {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set clock_net [$pin getNet]
+    $pin disconnect
+    lappend sram_pins $pin
+    puts "  [$inst getName] off [$clock_net getName]"
+}
+
+print_stage "clock tree"
+set start [clock seconds]
+set tree_buffer [setting CTS_BUF_CELL BUFx12_ASAP7_75t_L]
+clock_tree_synthesis \
+    -buf_list $tree_buffer \
+    -root_buf $tree_buffer \
+    -sink_clustering_size [setting CTS_CLUSTER_SIZE 24] \
+    -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER 40] \
+    -apply_ndr [setting CTS_APPLY_NDR half] \
+    {*}[setting CTS_TOOL_ARGS ""]
+report_cts
+step_done "clock tree" $start
+
+# Tree nets of one clock, level by level from the port, through buffers only
+proc tree_levels {port} {
+    set levels {}
+    set level [list [[[block] findBTerm $port] getNet]]
+    while {[llength $level] > 0} {
+        lappend levels $level
+        set next {}
+        foreach net $level {
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    continue
+                }
+                set inst [$pin getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set level $next
+    }
+    return $levels
+}
+
+proc has_register_clock {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "CLK"
+                && [regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc pin_location {pin} {
+    lassign [$pin getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+# Hang each SRAM on the tree net that feeds the nearest leaf buffer, through
+# a buffer of its own beside the pin. The buffer stands level with the leaf
+# buffers, so the SRAM is clocked about when its registers are, and its
+# 25 fF pin stays off the leaf nets.
+print_stage "SRAMs on the register tree"
+set feeder_nets {}
+foreach level [tree_levels clk] {
+    foreach net $level {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![has_register_clock $net]} {
+            continue
+        }
+        set leaf_buffer [$driver getInst]
+        set feeder [[$leaf_buffer findITerm A] getNet]
+        lappend feeder_nets [list $feeder {*}[pin_location [$leaf_buffer findITerm A]]]
+    }
+}
+if {[llength $feeder_nets] == 0} {
+    error "no leaf buffer of the clk tree found"
+}
+set index 0
+foreach pin $sram_pins {
+    lassign [pin_location $pin] x y
+    set best ""
+    set best_distance 1e9
+    foreach entry $feeder_nets {
+        lassign $entry net net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    set buffer [insert_buffer -buffer_cell $tree_buffer -load_pins [list [get_pins -of_objects [get_cells [[$pin getInst] getName]] -filter "name == clk"]] \
+        -location [list $x $y] -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
+    puts [format "  %-44s on %-24s %6.1f um from its leaf" [[$pin getInst] getName] [$best getName] $best_distance]
+    incr index
+}
+detailed_placement
+
+print_stage "clock tree figures"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+
+# Port budgets follow the tree from here on
+read_built_constraints
+estimate_parasitics -placement
+write_figures [file join $out_dir before_repair.txt] $stage_start
+
+print_stage "repair setup"
+set start [clock seconds]
+repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0]
+step_done "repair setup" $start
+
+# The functional constraints hold scan_en at 0, which leaves the shift paths
+# from QN to SI without a hold check. Free it for hold repair, so that the
+# shift mode is repaired too, then set it back.
+print_stage "repair hold"
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN 10]
+set_case_analysis 0 [get_ports scan_en]
+step_done "repair hold" $start
+
+print_stage "detailed placement"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+print_stage "report"
+report_design_area
+report_clock_skew -setup
+report_clock_latency
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+write_figures [file join $out_dir figures.txt] $stage_start
+
+write_db [file join $out_dir $design.odb]
+puts [format "clock tree done in %d s" [expr {[clock seconds] - $stage_start}]]
