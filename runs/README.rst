@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at
+SS with 5% OCV and 27 ps uncertainty, hold at SS and FF; utilization counts
+cells, taps and macros over the core. Area is the standard-cell and macro
+area. Each run's record is the file of its number and name in this folder.
+
+=== ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
+Run Record                  Commit         Stage  Cells WNS ps TNS ps      Hold ps Over- DRC      Area um2
+                                                                                  flow
+=== ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
+1   first-synthesis         earlier RTL    synth  89158 -191   -72,623     n/a     n/a   n/a      21,289
+2   first-placement         earlier RTL    place  87528 -37.6  -463        n/a     0     n/a      n/a
+3   placement-repair        earlier RTL    place  89158 +9.2   0           n/a     0     n/a      23,082
+4   ci-placement            35fb419        place  86816 +7.2   0           n/a     0     n/a      23,082
+5   first-route             earlier RTL    final  98764 +26.0  0           +7.7    0     0        23,719
+=== ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
+
+Synthesis slack is the synthesizer's own figure under ideal clocks, with
+wires by fan-out and before any buffering or repair. Runs marked "earlier
+RTL" used the RTL of the working tree before the solver's last changes
+(commit 35fb419), whose netlist had 16,798 registers against 17,004 now.
