@@ -79,7 +79,9 @@ module mfit_solver_context (
     // written at the end of this cycle counts as settled, because the
     // operands are read in the next cycle.
     function automatic logic settled(input logic [5:0] code, input logic [29:0] busy);
-        return code[5] || !busy[code[4:0]];
+        logic [31:0] busy_all;
+        busy_all = {2'b00, busy};
+        return code[5] || !busy_all[code[4:0]];
     endfunction
 
     logic [29:0] busy_regs;
@@ -159,7 +161,9 @@ module mfit_solver_context (
 
     // Register bank. The converted sums and the pipeline results share the
     // first 27 registers, which the scoreboard never lets both write at once.
-    logic [31:0] bank [BANK_SIZE];
+    // The two codes above the bank read zero, so that every 5-bit read is
+    // defined in simulation and in the netlist alike.
+    logic [31:0] bank [32];
     logic [31:0] pipe_data;
     logic [31:0] sum_data;
 
@@ -184,6 +188,10 @@ module mfit_solver_context (
         end
 
         assign bank[r] = word;
+    end
+
+    for (genvar r = BANK_SIZE; r < 32; r++) begin : g_unused
+        assign bank[r] = '0;
     end
 
     // Read stage, one cycle after the issue
