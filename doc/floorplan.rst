@@ -15,13 +15,14 @@ macros and pins, swaps in the scan flip-flops, and adds taps and the power
 grid. The placement stage (``flow/place.tcl``) places the cells, stitches the
 scan chains and repairs timing. You run them with ``make floorplan`` and
 ``make place``, and check the result with ``make check-floorplan``. The
-figures below come from the first full synthesis of the RTL.
+figures below come from the netlist that the RTL freeze fixed (run 6 in
+``runs/``).
 
 Outline
 -------
 
-The core is sized so that the synthesized standard cells and the macros fill
-63% of it, and the die, which adds a margin of 1.08 um on each side, is 1.6
+The core is sized so that the standard cells and the macros fill 63% of it
+once the flip-flops have been swapped to their scan twins, and the die, which adds a margin of 1.08 um on each side, is 1.6
 times as wide as tall. With the cell area A and the margin m, the die height
 H solves (1.6 H - 2m)(H - 2m) = A / 0.63. The core width is then rounded to
 0.432 um, a common multiple of the site width and of the M3 and M5 pitches,
@@ -30,18 +31,21 @@ and the core height to 0.54 um, two rows.
 =============================== ==========================
 Figure                          Value
 =============================== ==========================
-Synthesized cells               89,158
-Standard-cell area              13,033.8 um2
+Synthesized cells               86,479
+Standard-cell area, scan flops  14,113.8 um2
 Macro area (10 SRAMs)           8,426.9 um2
-Core for 63%                    34,064.6 um2
-Core, rounded                   234.144 x 145.260 um
-Die                             236.304 x 147.420 um
-Aspect ratio of the die         1.603
-Starting utilization            63.10%
+Core for 63%                    35,778.9 um2
+Core, rounded                   239.760 x 149.040 um
+Die                             241.920 x 151.200 um
+Aspect ratio of the die         1.600
+Starting utilization            63.08%
 =============================== ==========================
 
 The outline is frozen in ``flow/outline.mk`` (``CORE_WIDTH`` and
-``CORE_HEIGHT``). The floorplan stage still prints the size that the current
+``CORE_HEIGHT``). An earlier outline of 234.144 x 145.260 um was sized from
+the synthesized flip-flops, which are smaller than their scan twins, and
+gave 66.3% after the swap, so the stage now swaps the flops before it sizes
+the core. The floorplan stage still prints the size that the current
 netlist would give, so you can see how far the design has moved from 63%.
 A value of ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the environment takes
 precedence over the file.
@@ -71,16 +75,16 @@ eastern bank.
 ================================== ====== ====================
 Macro                              Orient Lower left (um)
 ================================== ====== ====================
-``u_ring`` bank 0                  MY     1.080, 94.320
-``u_ring`` bank 1                  R0     27.864, 94.320
-``u_ring`` bank 2                  MY     48.492, 94.320
-``u_ring`` bank 3                  R0     75.276, 94.320
-``u_ring`` bank 4                  MY     1.080, 48.288
-``u_ring`` bank 5                  R0     27.864, 48.288
-``u_ring`` bank 6                  MY     48.492, 48.288
-``u_ring`` bank 7                  R0     75.276, 48.288
-``u_param_store`` bank 0           R0     183.708, 1.104
-``u_param_store`` bank 1           R0     218.484, 1.104
+``u_ring`` bank 0                  MY     1.080, 98.112
+``u_ring`` bank 1                  R0     27.864, 98.112
+``u_ring`` bank 2                  MY     48.492, 98.112
+``u_ring`` bank 3                  R0     75.276, 98.112
+``u_ring`` bank 4                  MY     1.080, 52.080
+``u_ring`` bank 5                  R0     27.864, 52.080
+``u_ring`` bank 6                  MY     48.492, 52.080
+``u_ring`` bank 7                  R0     75.276, 52.080
+``u_param_store`` bank 0           R0     189.324, 1.104
+``u_param_store`` bank 1           R0     224.100, 1.104
 ================================== ====== ====================
 
 Regions
@@ -95,12 +99,12 @@ left every region under 70% without one.
 =========== ============================ ======================================= ========== ========== =======
 Region      Box (um)                     Planned logic                           Cells um2  Free um2   Density
 =========== ============================ ======================================= ========== ========== =======
-Ring        1.1, 46.3 to 94.0, 146.3     8 ring banks, input stage, bank logic   1,076      1,835      58.7%
-South-west  1.1, 1.1 to 94.0, 46.3       sequencer, weight table, registers      2,730      4,190      65.2%
-Middle      94.0, 1.1 to 162.7, 146.3    lanes and accumulator                   6,480      9,979      64.9%
-Solver      162.7, 1.1 to 181.7, 146.3   solver                                  1,795      2,755      65.2%
-North-east  181.7, 87.1 to 235.2, 146.3  interpolator and output FIFO            1,996      3,164      63.1%
-Param store 181.7, 1.1 to 235.2, 87.1    2 store banks and their channel         707        1,205      58.7%
+Ring        1.1, 50.1 to 94.0, 150.1     8 ring banks, input stage, bank logic   769        1,835      41.9%
+South-west  1.1, 1.1 to 94.0, 50.1       sequencer, weight table, registers      2,783      4,541      61.3%
+Middle      94.0, 1.1 to 168.3, 150.1    lanes and accumulator                   6,803      11,076     61.4%
+Solver      168.3, 1.1 to 187.3, 150.1   solver                                  1,925      2,827      68.1%
+North-east  187.3, 87.1 to 240.8, 150.1  interpolator and output FIFO            1,778      3,367      52.8%
+Param store 187.3, 1.1 to 240.8, 87.1    2 store banks and their channel         573        1,205      47.6%
 =========== ============================ ======================================= ========== ========== =======
 
 The densities are measured after placement, with taps, repair buffers and
@@ -124,9 +128,9 @@ Pins, in order             Edge  Stretch (um)             Pitch (um)  Layer
 ========================== ===== ======================== =========== ========
 vec_data[0] to [63],       north x = 2.08 to 92.96        1.398       M5
 vec_valid, vec_ready
-par_data[0] to [127],      north x = 181.71 to 234.22     0.407       M5
+par_data[0] to [127],      north x = 187.32 to 239.84     0.407       M5
 par_valid, par_ready
-scan_in, scan_out,         west  y = 2.08 to 45.29        0.376       M4
+scan_in, scan_out,         west  y = 2.08 to 49.08        0.409       M4
 scan_en, clk, rst_n,
 reg_clk, reg_rst_n,
 reg_req, reg_write,
@@ -158,13 +162,21 @@ M6    straps        0.288       5.4          0.513       0.096
 M7    straps, pins  0.544       10.8         2.700       5.4 centres
 ===== ============= =========== ============ =========== ============
 
-The M7 straps run the full height of the core, from y = 1.08 to 146.34 um in
+The M7 straps run the full height of the core, from y = 1.08 to 150.12 um in
 die coordinates. Their centres are:
 
 - VSS, 22 straps at x = 3.78 + 10.8 k um for k = 0 to 21 (3.78 to 230.58 um)
-- VDD, 21 straps at x = 9.18 + 10.8 k um for k = 0 to 20 (9.18 to 225.18 um)
+- VDD, 22 straps at x = 9.18 + 10.8 k um for k = 0 to 21 (9.18 to 235.98 um)
 
-The IR analysis feeds the supply at points on these straps. The vias from M6
+The IR analysis feeds the supply at points on these straps, where the M8
+straps of the ISP are taken to cross them: VDD at y = 10 + 20 k um and VSS
+at y = 20 + 20 k um. ``scripts/power_sources.py`` writes these points into
+the sign-off configuration from the final DEF.
+
+Two M5 VSS straps (x = 17.7 and 44.5 um) overlap the east ends of the M4
+supply stripes of ring banks 0 and 1 by 16 nm, too little for a via, so the
+stage warns (PDN-0110) for those 220 crossings. The other M5 straps over each
+bank still join its M4 stripes. The vias from M6
 to M7 are drawn with a cut pitch of 0.078 um, because the default array puts
 the cuts closer than the 0.045 um spacing that the DRC deck requires.
 
@@ -176,7 +188,7 @@ Rows are cut 2 um around every macro. Each row piece gets a tap cell
 checkerboard, 50 um apart along a row and shifted by 25 um from one row to
 the next. Every cell is then within 25 um of a tap, inside the 30 um that the
 kit allows. The 6 um rows of the ring channels are tapped by their end cells.
-The floorplan holds 1,541 row pieces, 1,714 end taps and 1,437 other taps.
+The floorplan holds 1,555 row pieces, 1,742 end taps and 1,500 other taps.
 
 Scan
 ----

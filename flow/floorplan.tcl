@@ -11,7 +11,11 @@ read_slow_corner
 read_verilog $netlist
 link_design $design
 
-# Sum the synthesized area
+# Swap the flops first, so that the outline counts the scan flops' area
+print_stage "scan flip-flops"
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Sum the cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -179,9 +183,6 @@ foreach bterm [[block] getBTerms] {
     }
 }
 place_pin_row $west_pins M4 left [expr {$core_y0 + 1.0}] [expr {$south_y - $macro_halo - 1.0}]
-
-print_stage "scan flip-flops"
-source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Read the constraints on the swapped flops, whose exceptions name their pins
 read_sdc $sdc_file
