@@ -792,6 +792,7 @@ module mfit_tb;
         end
         vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
         reg_req <= #(DRIVE_DELAY_NS) 1'b0;
+        note($sformatf("random inputs ended after %0d clk cycles, power-on reset", cycles));
     endtask
 
     task automatic power_on_reset();
@@ -1438,11 +1439,31 @@ module mfit_tb;
     // Never assigned: unknown in a four-state simulation only
     logic four_state_probe;
 
+    // Set by +random_start where the simulator starts the design alone from random two-state values
+    bit random_start = 1'b0;
+
+    // Check that the design's outputs are known at the first edge, alongside the random inputs. A simulator
+    // that ignores the request for a two-state design would leave them unknown and start the run from X.
+    task automatic check_known_start();
+        fork
+            begin
+                @(posedge clk);
+                #(DRIVE_DELAY_NS);
+                if ($isunknown({vec_ready, par_valid, reg_ack})) begin
+                    error("+random_start is set, but the outputs are unknown before the first reset");
+                end
+            end
+        join_none
+    endtask
+
     task automatic reset_start();
         // Scramble the state in two-state simulation only, since a four-state start is already unknown.
-        if ($isunknown(four_state_probe)) begin
+        if ($isunknown(four_state_probe) && !random_start) begin
             note("four-state simulation: the design starts unknown, no random inputs before the first reset");
         end else begin
+            if (random_start) begin
+                check_known_start();
+            end
             note("random inputs before the first reset");
             scramble_inputs(random_range(40, 200));
         end
@@ -1566,6 +1587,11 @@ module mfit_tb;
     // Main sequence
 
     task automatic test_case_start();
+        if (random_start) begin
+            check_known_start();
+            note("random inputs before the first reset");
+            scramble_inputs(random_range(40, 200));
+        end
         power_on_reset();
         read_build();
         if (test_name == "frames") begin
@@ -1576,6 +1602,7 @@ module mfit_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        random_start = $test$plusargs("random_start") != 0;
         if ($test$plusargs("stall")) begin
             stall_mode = 1'b1;
         end
