@@ -71,9 +71,7 @@ cp -rl "$stages" "$run/in/stages" 2>/dev/null || cp -r "$stages" "$run/in/stages
 
 # Write the job. The two clocks are asynchronous, so the control rule is
 # off and glitches and crossings go unchecked. Scan is held off. An x of the
-# reference may take any value, because the solver context reads its
-# 30-entry busy and bank arrays with 5-bit indexes, which the reference
-# gives as x past the end. Under golden_x free the search never settles.
+# reference is a free value that the netlist must match for every choice.
 quoted=$(for library in $libraries; do printf "'%s', " "$library"; done)
 cat >"$run/job.yaml" <<EOF
 input_paths:
@@ -83,7 +81,7 @@ verilog_design1_top: 'mfit'
 verilog_design2_top: 'mfit'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
