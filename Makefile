@@ -1,6 +1,7 @@
 # MFIT build
 
 include tools/tools.mk
+include tools/layout_options.mk
 include flow/config.mk
 
 BUILD = build/mfit
@@ -9,14 +10,15 @@ export BUILD_DIR = $(BUILD)
 export STAGE_STATE = $(BUILD)/stages
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC = constraints/mfit_func.sdc
-LAYOUT_COMMON = $(FUNC_SDC) flow/config.mk flow/common.tcl tools/tools.mk
+LAYOUT_COMMON = $(FUNC_SDC) flow/config.mk flow/common.tcl tools/tools.mk tools/layout_options.mk
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 2
-TEST_CHECKS = lock,design,bench,mutants
+TEST_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all cases test synth floorplan place cts route final early check-floorplan \
-        images signoff ci ci-steps tool-commands
+.PHONY: all cases test synth floorplan place cts route eco final early check-floorplan \
+        check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
+        power-windows clock-report images layout-images signoff project-checks ci ci-steps tool-commands
 
 all: place
 
@@ -43,16 +45,19 @@ cts_inputs = $(BUILD)/place/mfit.odb flow/cts.tcl
 cts_outputs = $(BUILD)/cts/mfit.odb
 route_inputs = $(BUILD)/cts/mfit.odb flow/route.tcl
 route_outputs = $(BUILD)/route/mfit.odb
-final_inputs = $(BUILD)/route/mfit.odb flow/final.tcl
+eco_inputs = $(BUILD)/route/mfit.odb flow/eco.tcl
+eco_outputs = $(BUILD)/eco/mfit.odb $(BUILD)/eco/mfit.v
+final_inputs = $(BUILD)/eco/mfit.odb flow/final.tcl
 final_outputs = $(BUILD)/final/mfit.def $(BUILD)/final/mfit.gds
 
 floorplan: synth
 place: floorplan
 cts: place
 route: cts
-final: route
+eco: route
+final: eco
 
-floorplan place cts route final:
+floorplan place cts route eco final:
 	$(STAGE) $@ -i "$($@_inputs) $(LAYOUT_COMMON)" -o "$($@_outputs)" -t "$(PNR_VERSION)" -- \
 	    $(PNR) flow/$@.tcl
 
@@ -74,12 +79,69 @@ images: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/mfit.def IMAGE_DIR=$(BUILD)/place \
 	    openroad -no_init -exit flow/images.tcl
 
-# Full sign-off of the finished layout
+# Layout and congestion pictures of the finished layout
+layout-images: final
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/mfit.def IMAGE_DIR=$(BUILD)/final \
+	    openroad -no_init -exit scripts/layout_images.tcl
+
+# Constraints, macros, supplies, routes and slack of the repaired layout
+check-layout: eco
+	$(PNR) scripts/check_layout.tcl
+
+# Equivalence of the last netlist of the flow with the RTL
+EQ_STAGE ?= eco
+equivalence: $(EQ_STAGE)
+	tools/eqcheck.sh $(BUILD)/$(EQ_STAGE)/mfit.v $(EQ_STAGE)
+
+# Control outputs after reset, in four states
+xcheck:
+	scripts/xcheck.sh
+
+# Bench runs from a random two-state start of the design
+random-start:
+	tools/random_start_sim.sh
+
+# Targets that the sign-off command does not measure, on the final layout
+scan-shift: final
+	scripts/scan_shift.sh $(BUILD)/final/mfit.v $(BUILD)/place/chains.txt final
+
+check-vt: final
+	openroad -no_init -exit scripts/check_vt_share.tcl
+
+check-utilization: final
+	openroad -no_init -exit scripts/check_utilization.tcl
+
+check-gating: final
+	openroad -no_init -exit scripts/check_gating.tcl
+
+power-windows: final
+	ACTIVITY_SIM=tools/activity_sim.sh python3 scripts/power_windows.py
+
+clock-report: final
+	$(PNR) scripts/clock_report.tcl
+
+PROJECT_CHECKS = check-layout equivalence xcheck random-start scan-shift check-vt check-utilization \
+                 check-gating power-windows clock-report
+
+# Run every project check, and fail at the end if one failed
+project-checks: final
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory EQ_STAGE=final $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "every project check passed"
+
+# Full sign-off of the finished layout, then the project checks
 signoff: final
-	$(SIGNOFF) run signoff/mfit.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfit
+	@status=0; \
+	$(SIGNOFF) run signoff/mfit.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfit || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 # Continuous integration
-CI_STEPS = test synth floorplan place early check-floorplan
+CI_STEPS = test random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence
 
 ci:
 	.ci/run

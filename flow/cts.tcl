@@ -226,5 +226,8 @@ report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
 write_figures [file join $out_dir figures.txt] $stage_start
 
+# Tie the supply pins of the cells that repair added
+global_connect
+
 write_db [file join $out_dir $design.odb]
 puts [format "clock tree done in %d s" [expr {[clock seconds] - $stage_start}]]

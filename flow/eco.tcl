@@ -100,7 +100,12 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     check_antennas
 }
 
+# Tie the supply pins of the cells that repair added
+global_connect
+name_port_nets
+
 write_db [file join $out_dir $design.odb]
+write_verilog -remove_cells [list [setting TAP_CELL_NAME TAPCELL_ASAP7_75t_L]] [file join $out_dir $design.v]
 
 print_stage "timing on extracted wires"
 if {$changed > 0} {

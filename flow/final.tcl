@@ -44,6 +44,7 @@ report_floating_nets
 puts "router violations $violations, antenna violations $antennas"
 
 print_stage "write the layout"
+name_port_nets
 write_db [file join $out_dir $design.odb]
 write_def [file join $out_dir $design.def]
 # Leave the taps and fill out of the netlist, since they have no function

@@ -117,3 +117,28 @@ proc extract_routed {spef_file} {
     write_spef $spef_file
     read_spef $spef_file
 }
+
+# Give each port's net the port's name. Port buffering leaves the port on a
+# net called NAME_port and hands the name to the net behind the buffer, which
+# a reader that joins pins to nets by name takes for two drivers on one net.
+proc name_port_nets {} {
+    set renamed 0
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getName] eq $name} {
+            continue
+        }
+        set port_net_name [$net getName]
+        set other [[block] findNet $name]
+        if {$other ne "NULL"} {
+            $other rename "${port_net_name}_inner"
+        }
+        $net rename $name
+        if {$other ne "NULL"} {
+            $other rename $port_net_name
+        }
+        incr renamed
+    }
+    puts "gave $renamed port nets the names of their ports"
+}

@@ -120,6 +120,9 @@ while {[llength $level_nets] > 0} {
     incr level
 }
 
+# Tie the supply pins of the cells that repair added
+global_connect
+
 write_db [file join $place_dir $design.odb]
 write_def [file join $place_dir $design.def]
 write_verilog [file join $place_dir $design.v]

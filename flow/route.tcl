@@ -67,6 +67,9 @@ step_done "detailed route" $start
 print_stage "antennas after routing"
 set antennas [check_antennas]
 
+# Tie the supply pins of the cells that repair added
+global_connect
+
 write_db [file join $out_dir $design.odb]
 
 print_stage "timing on extracted wires"
