@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched into 16 chains after global placement. The RTL has the scan ports, with scan_out tied low."
 
+# Reserved bits of the parameter word
+[[allow]]
+what = "constant_output"
+names = ["par_data[123]", "par_data[124]", "par_data[125]", "par_data[126]", "par_data[127]"]
+reason = "The parameter word carries zeros in bits 127 to 123, which the interface reserves."
+
 # Resets
 [[crossing]]
 scheme = "synchroniser"
@@ -62,37 +68,37 @@ from = ["u_regs.*"]
 to = ["u_reg_port.*"]
 reason = "The read data is held from before xfer_done rises until the request falls, and the register port samples it on the synchronized done."
 
-# IR feed points where the ISP's M8 straps cross the block's M7 straps. The
-# M8 straps of each net are taken 20 um apart, VDD at y = 10 + 20k um and VSS
-# at y = 20 + 20k um. The M7 straps of each net are 10.8 um apart, VSS from
-# x = 3.78 um and VDD from x = 9.18 um.
+# IR feed points where the ISP's M8 straps cross the block's M7 straps.
+# The M8 straps of each net are taken 20 um apart, VDD at y = 10 + 20k um and VSS at y = 20 + 20k um.
+# Written by scripts/power_sources.py from the M7 straps of build/mfit/final/mfit.def.
 [power]
 sources.VDD = [
     ["M7", 9.18, 10.0], ["M7", 19.98, 10.0], ["M7", 30.78, 10.0], ["M7", 41.58, 10.0], ["M7", 52.38, 10.0], ["M7", 63.18, 10.0],
     ["M7", 73.98, 10.0], ["M7", 84.78, 10.0], ["M7", 95.58, 10.0], ["M7", 106.38, 10.0], ["M7", 117.18, 10.0], ["M7", 127.98, 10.0],
     ["M7", 138.78, 10.0], ["M7", 149.58, 10.0], ["M7", 160.38, 10.0], ["M7", 171.18, 10.0], ["M7", 181.98, 10.0], ["M7", 192.78, 10.0],
-    ["M7", 203.58, 10.0], ["M7", 214.38, 10.0], ["M7", 225.18, 10.0], ["M7", 9.18, 30.0], ["M7", 19.98, 30.0], ["M7", 30.78, 30.0],
-    ["M7", 41.58, 30.0], ["M7", 52.38, 30.0], ["M7", 63.18, 30.0], ["M7", 73.98, 30.0], ["M7", 84.78, 30.0], ["M7", 95.58, 30.0],
-    ["M7", 106.38, 30.0], ["M7", 117.18, 30.0], ["M7", 127.98, 30.0], ["M7", 138.78, 30.0], ["M7", 149.58, 30.0], ["M7", 160.38, 30.0],
-    ["M7", 171.18, 30.0], ["M7", 181.98, 30.0], ["M7", 192.78, 30.0], ["M7", 203.58, 30.0], ["M7", 214.38, 30.0], ["M7", 225.18, 30.0],
-    ["M7", 9.18, 50.0], ["M7", 19.98, 50.0], ["M7", 30.78, 50.0], ["M7", 41.58, 50.0], ["M7", 52.38, 50.0], ["M7", 63.18, 50.0],
-    ["M7", 73.98, 50.0], ["M7", 84.78, 50.0], ["M7", 95.58, 50.0], ["M7", 106.38, 50.0], ["M7", 117.18, 50.0], ["M7", 127.98, 50.0],
-    ["M7", 138.78, 50.0], ["M7", 149.58, 50.0], ["M7", 160.38, 50.0], ["M7", 171.18, 50.0], ["M7", 181.98, 50.0], ["M7", 192.78, 50.0],
-    ["M7", 203.58, 50.0], ["M7", 214.38, 50.0], ["M7", 225.18, 50.0], ["M7", 9.18, 70.0], ["M7", 19.98, 70.0], ["M7", 30.78, 70.0],
-    ["M7", 41.58, 70.0], ["M7", 52.38, 70.0], ["M7", 63.18, 70.0], ["M7", 73.98, 70.0], ["M7", 84.78, 70.0], ["M7", 95.58, 70.0],
-    ["M7", 106.38, 70.0], ["M7", 117.18, 70.0], ["M7", 127.98, 70.0], ["M7", 138.78, 70.0], ["M7", 149.58, 70.0], ["M7", 160.38, 70.0],
-    ["M7", 171.18, 70.0], ["M7", 181.98, 70.0], ["M7", 192.78, 70.0], ["M7", 203.58, 70.0], ["M7", 214.38, 70.0], ["M7", 225.18, 70.0],
-    ["M7", 9.18, 90.0], ["M7", 19.98, 90.0], ["M7", 30.78, 90.0], ["M7", 41.58, 90.0], ["M7", 52.38, 90.0], ["M7", 63.18, 90.0],
-    ["M7", 73.98, 90.0], ["M7", 84.78, 90.0], ["M7", 95.58, 90.0], ["M7", 106.38, 90.0], ["M7", 117.18, 90.0], ["M7", 127.98, 90.0],
-    ["M7", 138.78, 90.0], ["M7", 149.58, 90.0], ["M7", 160.38, 90.0], ["M7", 171.18, 90.0], ["M7", 181.98, 90.0], ["M7", 192.78, 90.0],
-    ["M7", 203.58, 90.0], ["M7", 214.38, 90.0], ["M7", 225.18, 90.0], ["M7", 9.18, 110.0], ["M7", 19.98, 110.0], ["M7", 30.78, 110.0],
-    ["M7", 41.58, 110.0], ["M7", 52.38, 110.0], ["M7", 63.18, 110.0], ["M7", 73.98, 110.0], ["M7", 84.78, 110.0], ["M7", 95.58, 110.0],
-    ["M7", 106.38, 110.0], ["M7", 117.18, 110.0], ["M7", 127.98, 110.0], ["M7", 138.78, 110.0], ["M7", 149.58, 110.0], ["M7", 160.38, 110.0],
-    ["M7", 171.18, 110.0], ["M7", 181.98, 110.0], ["M7", 192.78, 110.0], ["M7", 203.58, 110.0], ["M7", 214.38, 110.0], ["M7", 225.18, 110.0],
+    ["M7", 203.58, 10.0], ["M7", 214.38, 10.0], ["M7", 225.18, 10.0], ["M7", 235.98, 10.0], ["M7", 9.18, 30.0], ["M7", 19.98, 30.0],
+    ["M7", 30.78, 30.0], ["M7", 41.58, 30.0], ["M7", 52.38, 30.0], ["M7", 63.18, 30.0], ["M7", 73.98, 30.0], ["M7", 84.78, 30.0],
+    ["M7", 95.58, 30.0], ["M7", 106.38, 30.0], ["M7", 117.18, 30.0], ["M7", 127.98, 30.0], ["M7", 138.78, 30.0], ["M7", 149.58, 30.0],
+    ["M7", 160.38, 30.0], ["M7", 171.18, 30.0], ["M7", 181.98, 30.0], ["M7", 192.78, 30.0], ["M7", 203.58, 30.0], ["M7", 214.38, 30.0],
+    ["M7", 225.18, 30.0], ["M7", 235.98, 30.0], ["M7", 9.18, 50.0], ["M7", 19.98, 50.0], ["M7", 30.78, 50.0], ["M7", 41.58, 50.0],
+    ["M7", 52.38, 50.0], ["M7", 63.18, 50.0], ["M7", 73.98, 50.0], ["M7", 84.78, 50.0], ["M7", 95.58, 50.0], ["M7", 106.38, 50.0],
+    ["M7", 117.18, 50.0], ["M7", 127.98, 50.0], ["M7", 138.78, 50.0], ["M7", 149.58, 50.0], ["M7", 160.38, 50.0], ["M7", 171.18, 50.0],
+    ["M7", 181.98, 50.0], ["M7", 192.78, 50.0], ["M7", 203.58, 50.0], ["M7", 214.38, 50.0], ["M7", 225.18, 50.0], ["M7", 235.98, 50.0],
+    ["M7", 9.18, 70.0], ["M7", 19.98, 70.0], ["M7", 30.78, 70.0], ["M7", 41.58, 70.0], ["M7", 52.38, 70.0], ["M7", 63.18, 70.0],
+    ["M7", 73.98, 70.0], ["M7", 84.78, 70.0], ["M7", 95.58, 70.0], ["M7", 106.38, 70.0], ["M7", 117.18, 70.0], ["M7", 127.98, 70.0],
+    ["M7", 138.78, 70.0], ["M7", 149.58, 70.0], ["M7", 160.38, 70.0], ["M7", 171.18, 70.0], ["M7", 181.98, 70.0], ["M7", 192.78, 70.0],
+    ["M7", 203.58, 70.0], ["M7", 214.38, 70.0], ["M7", 225.18, 70.0], ["M7", 235.98, 70.0], ["M7", 9.18, 90.0], ["M7", 19.98, 90.0],
+    ["M7", 30.78, 90.0], ["M7", 41.58, 90.0], ["M7", 52.38, 90.0], ["M7", 63.18, 90.0], ["M7", 73.98, 90.0], ["M7", 84.78, 90.0],
+    ["M7", 95.58, 90.0], ["M7", 106.38, 90.0], ["M7", 117.18, 90.0], ["M7", 127.98, 90.0], ["M7", 138.78, 90.0], ["M7", 149.58, 90.0],
+    ["M7", 160.38, 90.0], ["M7", 171.18, 90.0], ["M7", 181.98, 90.0], ["M7", 192.78, 90.0], ["M7", 203.58, 90.0], ["M7", 214.38, 90.0],
+    ["M7", 225.18, 90.0], ["M7", 235.98, 90.0], ["M7", 9.18, 110.0], ["M7", 19.98, 110.0], ["M7", 30.78, 110.0], ["M7", 41.58, 110.0],
+    ["M7", 52.38, 110.0], ["M7", 63.18, 110.0], ["M7", 73.98, 110.0], ["M7", 84.78, 110.0], ["M7", 95.58, 110.0], ["M7", 106.38, 110.0],
+    ["M7", 117.18, 110.0], ["M7", 127.98, 110.0], ["M7", 138.78, 110.0], ["M7", 149.58, 110.0], ["M7", 160.38, 110.0], ["M7", 171.18, 110.0],
+    ["M7", 181.98, 110.0], ["M7", 192.78, 110.0], ["M7", 203.58, 110.0], ["M7", 214.38, 110.0], ["M7", 225.18, 110.0], ["M7", 235.98, 110.0],
     ["M7", 9.18, 130.0], ["M7", 19.98, 130.0], ["M7", 30.78, 130.0], ["M7", 41.58, 130.0], ["M7", 52.38, 130.0], ["M7", 63.18, 130.0],
     ["M7", 73.98, 130.0], ["M7", 84.78, 130.0], ["M7", 95.58, 130.0], ["M7", 106.38, 130.0], ["M7", 117.18, 130.0], ["M7", 127.98, 130.0],
     ["M7", 138.78, 130.0], ["M7", 149.58, 130.0], ["M7", 160.38, 130.0], ["M7", 171.18, 130.0], ["M7", 181.98, 130.0], ["M7", 192.78, 130.0],
-    ["M7", 203.58, 130.0], ["M7", 214.38, 130.0], ["M7", 225.18, 130.0],
+    ["M7", 203.58, 130.0], ["M7", 214.38, 130.0], ["M7", 225.18, 130.0], ["M7", 235.98, 130.0],
 ]
 sources.VSS = [
     ["M7", 3.78, 20.0], ["M7", 14.58, 20.0], ["M7", 25.38, 20.0], ["M7", 36.18, 20.0], ["M7", 46.98, 20.0], ["M7", 57.78, 20.0],
