@@ -18,7 +18,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all cases test synth floorplan place cts route eco final early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
-        power-windows clock-report images layout-images signoff project-checks ci ci-steps tool-commands
+        power-windows clock-report images layout-images views signoff project-checks ci ci-steps tool-commands
 
 all: place
 
@@ -84,6 +84,23 @@ layout-images: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/mfit.def IMAGE_DIR=$(BUILD)/final \
 	    openroad -no_init -exit scripts/layout_images.tcl
 
+# Hand-off views of the finished macro, with a timing model for each corner
+VIEWS = $(BUILD)/views
+export VIEW_CORNERS = SS FF TT
+views_inputs = $(BUILD)/final/mfit.odb $(BUILD)/final/mfit.gds flow/views.tcl flow/views_common.tcl flow/late_common.tcl
+views_outputs = $(addprefix $(VIEWS)/mfit,.gds .lef .v .sdc $(VIEW_CORNERS:%=_%.spef))
+model_inputs = $(BUILD)/final/mfit.odb $(VIEWS)/mfit.sdc flow/timing_model.tcl flow/views_common.tcl flow/late_common.tcl
+
+views: final
+	$(STAGE) views -i "$(views_inputs) $(LAYOUT_COMMON)" -o "$(views_outputs)" -t "$(PNR_VERSION)" -- \
+	    $(PNR) flow/views.tcl
+	set -e; for corner in $(VIEW_CORNERS); do \
+	    $(STAGE) views_$$corner -i "$(model_inputs) $(VIEWS)/mfit_$$corner.spef $(LAYOUT_COMMON)" \
+	        -o "$(VIEWS)/mfit_$$corner.lib" -t "$(PNR_VERSION)" -- \
+	        env VIEWS_CORNER=$$corner $(PNR) flow/timing_model.tcl; \
+	done
+	$(PNR) flow/check_views.tcl
+
 # Constraints, macros, supplies, routes and slack of the repaired layout
 check-layout: eco
 	$(PNR) scripts/check_layout.tcl
@@ -120,7 +137,7 @@ power-windows: final
 clock-report: final
 	$(PNR) scripts/clock_report.tcl
 
-PROJECT_CHECKS = check-layout equivalence xcheck random-start scan-shift check-vt check-utilization \
+PROJECT_CHECKS = check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
                  check-gating power-windows clock-report
 
 # Run every project check, and fail at the end if one failed
