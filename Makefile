@@ -16,7 +16,7 @@ SIGNOFF = signoff
 SIGNOFF_JOBS ?= 2
 TEST_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all cases test synth floorplan place cts route eco final early check-floorplan \
+.PHONY: all cases test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
         power-windows clock-report images layout-images views signoff project-checks ci ci-steps tool-commands
 
@@ -48,7 +48,7 @@ route_outputs = $(BUILD)/route/mfit.odb
 eco_inputs = $(BUILD)/route/mfit.odb flow/eco.tcl
 eco_outputs = $(BUILD)/eco/mfit.odb $(BUILD)/eco/mfit.v
 final_inputs = $(BUILD)/eco/mfit.odb flow/final.tcl
-final_outputs = $(BUILD)/final/mfit.def $(BUILD)/final/mfit.gds
+final_outputs = $(BUILD)/final/mfit.def $(BUILD)/final/mfit.odb $(BUILD)/final/mfit.v
 
 floorplan: synth
 place: floorplan
@@ -56,6 +56,13 @@ cts: place
 route: cts
 eco: route
 final: eco
+
+# Merge the kit's cell and macro layouts into the routed DEF
+PYTHON_EXE ?= /opt/eda/bin/python3
+gds: final
+	$(STAGE) gds -i "$(BUILD)/final/mfit.def scripts/merge_gds.py" -o "$(BUILD)/final/mfit.gds" \
+	    -t "$$($(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)" -- \
+	    $(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/final/mfit.def $(BUILD)/final/mfit.gds
 
 floorplan place cts route eco final:
 	$(STAGE) $@ -i "$($@_inputs) $(LAYOUT_COMMON)" -o "$($@_outputs)" -t "$(PNR_VERSION)" -- \
@@ -91,7 +98,7 @@ views_inputs = $(BUILD)/final/mfit.odb $(BUILD)/final/mfit.gds flow/views.tcl fl
 views_outputs = $(addprefix $(VIEWS)/mfit,.gds .lef .v .sdc $(VIEW_CORNERS:%=_%.spef))
 model_inputs = $(BUILD)/final/mfit.odb $(VIEWS)/mfit.sdc flow/timing_model.tcl flow/views_common.tcl flow/late_common.tcl
 
-views: final
+views: gds
 	$(STAGE) views -i "$(views_inputs) $(LAYOUT_COMMON)" -o "$(views_outputs)" -t "$(PNR_VERSION)" -- \
 	    $(PNR) flow/views.tcl
 	set -e; for corner in $(VIEW_CORNERS); do \
@@ -141,7 +148,7 @@ PROJECT_CHECKS = check-layout equivalence xcheck random-start views scan-shift c
                  check-gating power-windows clock-report
 
 # Run every project check, and fail at the end if one failed
-project-checks: final
+project-checks: gds
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "=== $$check"; \
@@ -151,7 +158,7 @@ project-checks: final
 	echo "every project check passed"
 
 # Full sign-off of the finished layout, then the project checks
-signoff: final
+signoff: gds
 	@status=0; \
 	$(SIGNOFF) run signoff/mfit.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfit || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -12,7 +12,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_
 # Synthesis
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export SYNTH_NETLIST_FILES = build/mfit/synth/mfit.v
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/mfit.v
 
 # Cells that no stage may add. The small cells are the platform's own bar,
 # scan flops and clock gates come in by instance or by the scan swap, and

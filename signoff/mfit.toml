@@ -3,10 +3,14 @@
 include = "signoff/mfit.limits.toml"
 design = "design.json"
 
+# Build folder of the layout, which -D build=FOLDER replaces
+[vars]
+build = "build/mfit"
+
 [files]
-synth = "build/mfit/synth/mfit.v"
-def = "build/mfit/final/mfit.def"
-gds = "build/mfit/final/mfit.gds"
+synth = "$build/synth/mfit.v"
+def = "$build/final/mfit.def"
+gds = "$build/final/mfit.gds"
 
 [[mode]]
 name = "func"
