@@ -124,26 +124,11 @@ module mfit_accumulator #(
     assign acc_ready = ~snap_valid;
     assign pass_done_slot = snap_slot;
 
-`ifndef SYNTHESIS
-    // Arm the checks after three cycles of reset. A random start can pulse the
-    // synchronized reset for one or two cycles, which leaves the state arbitrary.
-    int reset_cycles = 0;
-    bit reset_seen = 1'b0;
-    always @(posedge clk) begin
-        reset_cycles <= (rst === 1'b1) ? reset_cycles + 1 : 0;
-        if (rst === 1'b1 && reset_cycles >= 2) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`else
-    wire reset_seen = 1'b1;
-`endif
-
     // Check that only the first tile of the next pass enters the loop in the
     // cycle the snapshot is loaded, because any other tile would overlap passes.
-    pass_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) load & accumulate |-> clear);
+    pass_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) load & accumulate |-> clear);
 
     // Check that the solver has taken the snapshot before the next one loads
-    snapshot_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) load |-> ~snap_valid);
+    snapshot_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) load |-> ~snap_valid);
 
 endmodule

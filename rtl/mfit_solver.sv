@@ -338,31 +338,16 @@ module mfit_solver #(
         end
     end
 
-`ifndef SYNTHESIS
-    // Arm the checks after three cycles of reset. A random start can pulse the
-    // synchronized reset for one or two cycles, which leaves the state arbitrary.
-    int reset_cycles = 0;
-    bit reset_seen = 1'b0;
-    always @(posedge clk) begin
-        reset_cycles <= (rst === 1'b1) ? reset_cycles + 1 : 0;
-        if (rst === 1'b1 && reset_cycles >= 2) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`else
-    wire reset_seen = 1'b1;
-`endif
-
     // Checks
     always_ff @(posedge clk) begin
-        if (!rst && reset_seen) begin
+        if (!rst) begin
             assert (!(snap_valid && 32'(snap_slot) >= SLOTS))
                 else $error("snapshot for slot %0d of %0d", snap_slot, SLOTS);
         end
     end
 
     for (genvar p = 0; p < PIPES; p++) begin : g_check
-        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
                          pipe_out_valid[p] == $past(pipe_ahead[p])
                          && (!pipe_out_valid[p] || pipe_out_tag[p] == $past(pipe_ahead_tag[p])))
             else $error("pipeline %0d wrote a result other than announced", p);

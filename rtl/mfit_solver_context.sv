@@ -297,24 +297,9 @@ module mfit_solver_context (
         assign results[i * 32 +: 32] = bank[21 + i];
     end
 
-`ifndef SYNTHESIS
-    // Arm the checks after three cycles of reset. A random start can pulse the
-    // synchronized reset for one or two cycles, which leaves the state arbitrary.
-    int reset_cycles = 0;
-    bit reset_seen = 1'b0;
-    always @(posedge clk) begin
-        reset_cycles <= (rst === 1'b1) ? reset_cycles + 1 : 0;
-        if (rst === 1'b1 && reset_cycles >= 2) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`else
-    wire reset_seen = 1'b1;
-`endif
-
     // Checks
     always_ff @(posedge clk) begin
-        if (!rst && reset_seen) begin
+        if (!rst) begin
             assert (!(start && state != IDLE))
                 else $error("snapshot for a context that is still solving");
             assert (!(pipe_ahead[0] && pipe_ahead[1]))
@@ -322,7 +307,7 @@ module mfit_solver_context (
         end
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      write_from_conv |-> !$past((pipe_ahead[0] && pipe_ahead_reg[4:0] < 5'(SUMS))
                                                || (pipe_ahead[1] && pipe_ahead_reg[9:5] < 5'(SUMS))))
         else $error("pipeline write to a sum register during conversion");

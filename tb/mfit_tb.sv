@@ -5,19 +5,21 @@
 module mfit_tb;
 
     // Register map
-    localparam logic [11:0] ADDR_ID           = 12'h000;
-    localparam logic [11:0] ADDR_BUILD        = 12'h001;
-    localparam logic [11:0] ADDR_CTRL         = 12'h002;
-    localparam logic [11:0] ADDR_COMMIT       = 12'h003;
-    localparam logic [11:0] ADDR_STATUS       = 12'h004;
-    localparam logic [11:0] ADDR_ERROR        = 12'h005;
-    localparam logic [11:0] ADDR_STG_GEOMETRY = 12'h008;
-    localparam logic [11:0] ADDR_STG_PASSES   = 12'h009;
-    localparam logic [11:0] ADDR_STG_WSCALE   = 12'h00A;
-    localparam logic [11:0] ADDR_STG_PRIOR    = 12'h00B;
-    localparam logic [11:0] ADDR_FRAME_COUNT  = 12'h020;
-    localparam logic [11:0] ADDR_LATENCY_MAX  = 12'h025;
-    localparam logic [11:0] ADDR_STG_TABLE    = 12'h040;
+    localparam logic [11:0] ADDR_ID             = 12'h000;
+    localparam logic [11:0] ADDR_BUILD          = 12'h001;
+    localparam logic [11:0] ADDR_CTRL           = 12'h002;
+    localparam logic [11:0] ADDR_COMMIT         = 12'h003;
+    localparam logic [11:0] ADDR_STATUS         = 12'h004;
+    localparam logic [11:0] ADDR_ERROR          = 12'h005;
+    localparam logic [11:0] ADDR_STG_GEOMETRY   = 12'h008;
+    localparam logic [11:0] ADDR_STG_PASSES     = 12'h009;
+    localparam logic [11:0] ADDR_STG_WSCALE     = 12'h00A;
+    localparam logic [11:0] ADDR_STG_PRIOR      = 12'h00B;
+    localparam logic [11:0] ADDR_FRAME_COUNT    = 12'h020;
+    localparam logic [11:0] ADDR_FALLBACK_COUNT = 12'h024;
+    localparam logic [11:0] ADDR_LATENCY_MAX    = 12'h025;
+    localparam logic [11:0] ADDR_STG_TABLE      = 12'h040;
+    localparam logic [11:0] ADDR_PARAM          = 12'h800;
 
     localparam logic [31:0] ID_VALUE       = 32'h4D46_4954;
     localparam logic [31:0] GEOMETRY_RESET = 32'h00C0_0100;
@@ -801,6 +803,9 @@ module mfit_tb;
         vec_valid <= #(DRIVE_DELAY_NS) 1'b0;
         reg_req <= #(DRIVE_DELAY_NS) 1'b0;
         repeat (random_range(5, 8)) @(posedge reg_clk);
+        if (random_start) begin
+            $asserton(0, dut);
+        end
         #(random_phase() * REG_PERIOD_NS);
         rst_n = 1'b1;
         #(random_phase() * REG_PERIOD_NS);
@@ -1434,6 +1439,336 @@ module mfit_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Core resets at chosen moments of a small frame
+
+    // A 2 x 2 frame with one pass has only short passes, which wait for the lanes and the accumulator to
+    // drain, and its rows retire a few hundred cycles after its last tile.
+    localparam int SMALL_COLS  = 2;
+    localparam int SMALL_ROWS  = 2;
+    localparam int SMALL_TILES = SMALL_COLS * SMALL_ROWS;
+    localparam int SMALL_BEATS = 16 * SMALL_ROWS;
+
+    // Wait limit from the last tile to the last beat, in clk cycles
+    localparam int SMALL_LIMIT = 5000;
+
+    // Word 3 of a row stored with the zero set and the fallback flag
+    localparam logic [31:0] FALLBACK_WORD3 = 32'h0100_0000;
+
+    // The last row's store write is sought within this many cycles before the first beat.
+    localparam int SEARCH_SPAN = 64;
+
+    // Resets in the passes of the two rows, from the last tile on
+    localparam int PASS_RESET_STEP  = 8;
+    localparam int PASS_RESET_COUNT = 12;
+
+    logic [31:0] usable_word3 = '0;
+    logic [31:0] stored_word3 = '0;
+
+    function automatic logic [11:0] param_address(input int bank, input int row, input int part);
+        return ADDR_PARAM | 12'(bank << 10) | 12'(row << 2) | 12'(part);
+    endfunction
+
+    // Usable tiles carry a plain motion with ample information, and the others are invalid.
+    function automatic logic [63:0] small_tile(input int index, input bit usable);
+        logic [63:0] word;
+        int row;
+        int col;
+        row = index / SMALL_COLS;
+        col = index % SMALL_COLS;
+        word = '0;
+        if (usable) begin
+            word[14:0]  = 15'(40 + 4 * col + 8 * row);
+            word[29:15] = 15'(-24 + 2 * col - 4 * row);
+            word[39:30] = 10'd200;
+            word[59:50] = 10'd200;
+            word[60]    = 1'b1;
+        end
+        word[61] = index == 0;
+        word[62] = col == SMALL_COLS - 1;
+        word[63] = index == SMALL_TILES - 1;
+        return word;
+    endfunction
+
+    task automatic small_frame_setup();
+        register_write(ADDR_STG_GEOMETRY, {8'd0, 8'(SMALL_ROWS), 7'd0, 9'(SMALL_COLS)});
+        register_write(ADDR_STG_PASSES, 32'h1);
+        register_write(ADDR_COMMIT, 32'h1);
+        register_write(ADDR_CTRL, 32'h1);
+    endtask
+
+    task automatic send_small_frame(input bit usable, output longint last_tile);
+        for (int index = 0; index < SMALL_TILES; index++) begin
+            send_tile(small_tile(index, usable));
+        end
+        last_tile = cycle;
+        stop_tiles();
+    endtask
+
+    // Compare the next beats with a frame without usable tiles, whose rows all fall back to the zero set
+    task automatic expect_fallback_frame();
+        logic [127:0] beat;
+        expected_beats.delete();
+        for (int row = 0; row < SMALL_ROWS; row++) begin
+            for (int index = 0; index < 16; index++) begin
+                beat = '0;
+                beat[120] = row == 0 && index == 0;
+                beat[121] = row == SMALL_ROWS - 1 && index == 15;
+                beat[122] = 1'b1;
+                expected_beats.push_back(beat);
+            end
+        end
+        beats_received = 0;
+        expected_next = 0;
+        frame_beat = 0;
+        frames_seen = 0;
+        compare_active = 1'b1;
+    endtask
+
+    // Wait for the beats of one small frame and give the cycle of its first beat
+    task automatic wait_small_frame(input string what, input longint last_tile, output longint first_beat);
+        int start;
+        start = beats_received + free_beats;
+        first_beat = 0;
+        while (beats_received + free_beats < start + SMALL_BEATS) begin
+            @(posedge clk);
+            if (first_beat == 0 && beats_received + free_beats > start) begin
+                first_beat = cycle;
+            end
+            if (cycle - last_tile > longint'(SMALL_LIMIT)) begin
+                error($sformatf("%s: %0d of %0d beats within %0d clk cycles of the last tile", what,
+                                beats_received + free_beats - start, SMALL_BEATS, SMALL_LIMIT));
+                break;
+            end
+        end
+
+        // Leave room for an extra beat
+        repeat (20) @(posedge clk);
+        if (compare_active) begin
+            if (beats_received != SMALL_BEATS) begin
+                error($sformatf("%s: %0d beats received, %0d expected", what, beats_received, SMALL_BEATS));
+            end
+            compare_active = 1'b0;
+        end
+    endtask
+
+    // Run the small frame without usable tiles and compare its beats
+    task automatic fallback_frame(input string what, output longint latency);
+        longint last_tile;
+        longint first_beat;
+        small_frame_setup();
+        expect_fallback_frame();
+        send_small_frame(1'b0, last_tile);
+        wait_small_frame(what, last_tile, first_beat);
+        latency = first_beat - last_tile;
+    endtask
+
+    // Run the small frame from a core reset and reset the core again a number of cycles after its last
+    // tile. The first frame after a reset goes to bank 1, so bank 0 must keep the fallback frame stored
+    // there before, and the last row of bank 1 holds either the frame's own word or the one before it.
+    task automatic small_frame_reset(input int offset, input bit usable, input bit check, output bit written);
+        longint last_tile;
+        logic [31:0] data;
+        logic [31:0] own;
+        string moment;
+        written = 1'b0;
+        moment = $sformatf("core reset %0d cycles after the last tile", offset);
+        small_frame_setup();
+        send_small_frame(usable, last_tile);
+        repeat (offset) @(posedge clk);
+        core_reset(4);
+        if (!check) begin
+            return;
+        end
+
+        // Check the counter of fallback rows
+        register_read(ADDR_FALLBACK_COUNT, data);
+        if (data !== 32'h0) begin
+            error($sformatf("%s: FALLBACK_COUNT reads %08h, expected 0", moment, data));
+        end
+
+        // Check bank 0
+        for (int row = 0; row < SMALL_ROWS; row++) begin
+            register_read(param_address(0, row, 3), data);
+            if (data !== FALLBACK_WORD3) begin
+                error($sformatf("%s: bank 0 row %0d word 3 became %08h, expected %08h", moment, row, data,
+                                FALLBACK_WORD3));
+            end
+        end
+
+        // Read back the last row of bank 1
+        own = usable ? usable_word3 : FALLBACK_WORD3;
+        register_read(param_address(1, SMALL_ROWS - 1, 3), data);
+        if (data !== own && data !== stored_word3) begin
+            error($sformatf("%s: bank 1 row %0d word 3 reads %08h, expected %08h or %08h", moment, SMALL_ROWS - 1,
+                            data, own, stored_word3));
+        end
+        written = data === own && own !== stored_word3;
+        stored_word3 = data;
+    endtask
+
+    // Find the first reset offset that lets the last row reach the store, alternating the frame's tiles so
+    // that each write changes the stored word. A reset at that offset meets the row's pending write and one
+    // a cycle later meets the fallback event that follows it.
+    task automatic retire_reset_search(input longint latency);
+        int low;
+        int high;
+        int middle;
+        bit written;
+
+        // A core reset started n cycles after the last tile takes effect at the clk edge n + 4 after it. At the
+        // upper bound that is the first beat's edge, by which the last row has been stored.
+        high = int'(latency) - 4;
+        low = high - SEARCH_SPAN;
+        note($sformatf("core resets around the last row's store write, offsets %0d to %0d", low, high));
+
+        small_frame_reset(low, stored_word3 === FALLBACK_WORD3, 1'b1, written);
+        if (written) begin
+            error($sformatf("the last row was stored before a core reset %0d cycles after the last tile", low));
+        end
+        small_frame_reset(high, stored_word3 === FALLBACK_WORD3, 1'b1, written);
+        if (!written) begin
+            error($sformatf("the last row was not stored before a core reset %0d cycles after the last tile",
+                            high));
+        end
+
+        // Halve the interval
+        while (high - low > 1) begin
+            middle = (low + high) / 2;
+            small_frame_reset(middle, stored_word3 === FALLBACK_WORD3, 1'b1, written);
+            if (written) begin
+                high = middle;
+            end else begin
+                low = middle;
+            end
+        end
+        note($sformatf("the last row reaches the store with a core reset %0d or more cycles after the last tile",
+                       high));
+
+        // Reset right after the fallback row
+        small_frame_reset(high + 1, 1'b0, 1'b1, written);
+    endtask
+
+    // Move an offset along the row slope by q/32 of a tile row, rounding to nearest, ties to even
+    function automatic logic [19:0] along_slope(input logic [19:0] offset, input logic [19:0] slope,
+                                                input int q);
+        longint total;
+        longint quotient;
+        longint remainder;
+        total = longint'($signed(offset)) * 8192 + longint'($signed(slope)) * q;
+        quotient = total >>> 13;
+        remainder = total - quotient * 8192;
+        if (remainder > 4096 || (remainder == 4096 && quotient[0])) begin
+            quotient++;
+        end
+        if (quotient > 524287) begin
+            quotient = 524287;
+        end else if (quotient < -524288) begin
+            quotient = -524288;
+        end
+        return quotient[19:0];
+    endfunction
+
+    // The beat that a stored word gives beyond its row centre, at offset q
+    function automatic logic [127:0] outer_beat(input logic [127:0] word, input int q, input bit first,
+                                                input bit last);
+        logic [127:0] beat;
+        beat = '0;
+        beat[119:0] = word[119:0];
+        beat[19:0]  = along_slope(word[19:0], word[59:40], q);
+        beat[79:60] = along_slope(word[79:60], word[119:100], q);
+        beat[120]   = first;
+        beat[121]   = last;
+        beat[122]   = word[120];
+        return beat;
+    endfunction
+
+    // Compare the stored first and last rows of the case's last two frames with the expected beats. Frame n
+    // after the reset is stored in bank n mod 2. Beat 0 of the first row and beat 15 of the last row lie beyond
+    // the row centres, so they follow from the stored word alone.
+    task automatic check_stored_frames();
+        int starts[$];
+        int frames;
+        int first;
+        int count;
+        int rows;
+        int bank;
+        int row;
+        int index;
+        logic [127:0] word;
+        logic [127:0] beat;
+        logic [31:0] data;
+        for (int index = 0; index < expected_beats.size(); index++) begin
+            if (expected_beats[index][120]) begin
+                starts.push_back(index);
+            end
+        end
+        frames = starts.size();
+        note($sformatf("parameter store: first and last rows of the last %0d of %0d frames",
+                       (frames < 2) ? frames : 2, frames));
+
+        for (int frame = (frames < 2) ? 0 : frames - 2; frame < frames; frame++) begin
+            bank = (frame + 1) % 2;
+            first = starts[frame];
+            count = ((frame + 1 < frames) ? starts[frame + 1] : expected_beats.size()) - first;
+            rows = count / 16;
+            for (int side = 0; side < 2; side++) begin
+                row = (side == 0) ? 0 : rows - 1;
+                index = (side == 0) ? first : first + count - 1;
+
+                // Read the four words of the row
+                for (int part = 0; part < 4; part++) begin
+                    register_read(param_address(bank, row, part), data);
+                    word[32 * part +: 32] = data;
+                end
+
+                // Compare with the beat beyond the row centre
+                beat = outer_beat(word, (side == 0) ? -15 : 15, side == 0, side == 1);
+                if (word[127:121] !== 7'd0) begin
+                    error($sformatf("frame %0d row %0d in bank %0d: bits [127:121] are not zero: %032h", frame + 1,
+                                    row, bank, word));
+                end
+                if (beat !== expected_beats[index]) begin
+                    error($sformatf("frame %0d row %0d in bank %0d: stored %032h does not give beat %0d", frame + 1,
+                                    row, bank, word, index));
+                    $display("    from store %s", beat_fields(beat));
+                    $display("    expected   %s", beat_fields(expected_beats[index]));
+                end
+            end
+        end
+    endtask
+
+    task automatic core_reset_sweep();
+        longint last_tile;
+        longint first_beat;
+        longint latency;
+        bit written;
+        ready_mode = READY_ALWAYS;
+
+        // Store a usable frame in bank 1 and a fallback frame in bank 0
+        note("small frames: a usable one into bank 1, then one without usable tiles into bank 0");
+        core_reset(4);
+        small_frame_setup();
+        send_small_frame(1'b1, last_tile);
+        wait_small_frame("usable small frame", last_tile, first_beat);
+        fallback_frame("fallback small frame", latency);
+        note($sformatf("first beat %0d clk cycles after the last tile", latency));
+        register_read(param_address(1, SMALL_ROWS - 1, 3), usable_word3);
+        if (usable_word3[24] !== 1'b0) begin
+            error($sformatf("the usable small frame stored its last row with %08h in word 3", usable_word3));
+        end
+        stored_word3 = usable_word3;
+
+        retire_reset_search(latency);
+
+        // Reset in the passes, then a whole frame
+        note($sformatf("core resets every %0d cycles from the last tile, through the passes", PASS_RESET_STEP));
+        for (int index = 0; index < PASS_RESET_COUNT; index++) begin
+            small_frame_reset(index * PASS_RESET_STEP, 1'b0, 1'b0, written);
+        end
+        fallback_frame("small frame after resets in its passes", latency);
+    endtask
+
+    // ------------------------------------------------------------------
     // Reset tests
 
     // Never assigned: unknown in a four-state simulation only
@@ -1477,6 +1812,7 @@ module mfit_tb;
     int case_register_resets = 0;
     bit case_running = 1'b0;
     bit register_resets_in_case = 1'b0;
+    bit stored_frames_check = 1'b0;
 
     task automatic register_resets_during_case();
         logic [31:0] data;
@@ -1517,14 +1853,17 @@ module mfit_tb;
         note("stopping traffic");
         stop_traffic();
         core_reset_transfer_loop();
+        core_reset_sweep();
 
         note("last core reset, then the resets case from its first cycle");
         core_reset(4);
+        stored_frames_check = 1'b1;
     endtask
 
     task automatic test_resets_reg();
         logic [31:0] data;
         bit done;
+        longint latency;
         reset_start();
         for (int index = 0; index < 8; index++) begin
             repeat (random_range(100, 1500)) @(posedge clk);
@@ -1545,14 +1884,19 @@ module mfit_tb;
         stop_traffic();
         register_reset_transfer_loop(1'b0);
 
+        // Leave one frame started since the last reset, so that the frame parity is odd when the next one hits
+        fallback_frame("small frame before the last resets", latency);
+
         note("both resets, then the resets case with register resets while its tiles stream");
         both_resets(1'b1, 1'b1);
         register_resets_in_case = 1'b1;
+        stored_frames_check = 1'b1;
     endtask
 
     task automatic test_resets_both();
         logic [31:0] data;
         bit done;
+        longint latency;
         reset_start();
         for (int index = 0; index < 6; index++) begin
             repeat (random_range(300, 2500)) @(posedge clk);
@@ -1579,8 +1923,12 @@ module mfit_tb;
         stop_traffic();
         register_reset_transfer_loop(1'b1);
 
+        // Leave one frame started since the last reset, so that the frame parity is odd when the next one hits
+        fallback_frame("small frame before the last resets", latency);
+
         note("both resets at their minimum, then the resets case");
         both_resets(1'b1, 1'b0);
+        stored_frames_check = 1'b1;
     endtask
 
     // ------------------------------------------------------------------
@@ -1603,6 +1951,12 @@ module mfit_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         random_start = $test$plusargs("random_start") != 0;
+
+        // Hold the design's assertions off until the power-on reset has run, because a random start
+        // leaves the state arbitrary and the synchronized reset can read low before the first reset.
+        if (random_start) begin
+            $assertoff(0, dut);
+        end
         if ($test$plusargs("stall")) begin
             stall_mode = 1'b1;
         end
@@ -1661,6 +2015,9 @@ module mfit_tb;
                     error("no register reset fell inside the case");
                 end
             end
+        end
+        if (stored_frames_check && core_judged && !finished) begin
+            check_stored_frames();
         end
 
         if (test_name == "workload" && !finished) begin
