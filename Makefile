@@ -10,7 +10,7 @@ export BUILD_DIR = $(BUILD)
 export STAGE_STATE = $(BUILD)/stages
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC = constraints/mfit_func.sdc
-LAYOUT_COMMON = $(FUNC_SDC) flow/config.mk flow/common.tcl tools/tools.mk tools/layout_options.mk
+LAYOUT_COMMON = $(FUNC_SDC) flow/config.mk flow/common.tcl flow/late_common.tcl tools/tools.mk tools/layout_options.mk
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 2

@@ -11,6 +11,7 @@ print_stage "read the routed design"
 read_db [file join $build route $design.odb]
 read_corners
 layout_settings
+name_port_nets
 unset_dont_use {SDFH* SDFL*}
 read_built_constraints
 
@@ -33,12 +34,16 @@ set setup_slack [worst_slack -max -corner slow]
 unset_case_analysis [get_ports scan_en]
 set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps with scan_en free" $setup_slack $hold_slack]
+unset_case_analysis [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps and %d slew violations with scan_en free" \
+    $setup_slack $hold_slack $slew_violations]
 
 set changed 0
 set overflow 0
 set violations 0
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0} {
     print_stage "nothing to repair"
 } else {
     # Lock every placed cell, so that legalizing moves only new and resized ones
@@ -54,6 +59,11 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     }
 
     global_route -start_incremental
+    if {$slew_violations > 0} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    }
     if {$setup_slack < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin
     }
@@ -102,7 +112,6 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
 
 # Tie the supply pins of the cells that repair added
 global_connect
-name_port_nets
 
 write_db [file join $out_dir $design.odb]
 write_verilog -remove_cells [list [setting TAP_CELL_NAME TAPCELL_ASAP7_75t_L]] [file join $out_dir $design.v]

@@ -70,6 +70,9 @@ proc write_figures {file_name start {extra {}}} {
         hold_wns_ss_ps  [format %.1f [worst_slack -min -corner slow]] \
         hold_wns_ff_ps  [format %.1f [worst_slack -min -corner fast]] \
         hold_tns_ff_ps  [format %.1f [total_negative_slack -min -corner fast]]]
+    unset_case_analysis [get_ports scan_en]
+    lappend figures slew_violations [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
     lappend figures {*}[cell_figures] {*}$extra run_time_s [expr {[clock seconds] - $start}]
     set out [open $file_name w]
     foreach {name value} $figures {

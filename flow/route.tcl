@@ -34,7 +34,12 @@ write_figures [file join $out_dir global_route.txt] $stage_start [list overflow 
 print_stage "repair on global routes"
 set start [clock seconds]
 global_route -start_incremental
+
+# Repair slew with scan_en free, since the case analysis hides the slew of the
+# scan-enable tree, which sign-off reads 55 ps over the limit at SS otherwise
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN 10]

@@ -117,7 +117,7 @@ foreach line [split $setup_messages \n] {
     incr unconstrained
 }
 if {$unconstrained > 0} {
-    fail "check_setup reports $unconstrained lines of unconstrained or unclocked logic"
+    fail "check_setup printed $unconstrained warnings, on unconstrained or unclocked logic or on the parasitics"
 } else {
     puts "no unconstrained endpoint, unclocked register or loop"
 }
@@ -206,6 +206,7 @@ set stage_file [file join $stage_dir figures.txt]
 set figures [read_figures $stage_file]
 set checks [list \
     drc_violations  router_drc "router DRC violations" \
+    slew_violations max_slew "slew violations with scan_en free" \
     setup_wns_ss_ps setup_slack "setup slack at SS in ps" \
     hold_wns_ss_ps  hold_slack "hold slack at SS in ps" \
     hold_wns_ff_ps  hold_slack "hold slack at FF in ps"]
@@ -214,7 +215,7 @@ foreach {name key text} $checks {
     if {$value eq ""} {
         continue
     }
-    set bad [expr {$name eq "drc_violations" ? $value > 0 : $value < 0}]
+    set bad [expr {$name in {drc_violations slew_violations} ? $value > 0 : $value < 0}]
     if {!$bad} {
         puts "$text: $value"
     } elseif {$key in $pending} {
