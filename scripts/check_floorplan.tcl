@@ -11,7 +11,7 @@ set root      [file normalize [file join [file dirname [info script]] ..]]
 set build     [setting BUILD_DIR [file join $root build mfit]]
 set platform  [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set def_file  [setting CHECK_DEF [file join $build place mfit.def]]
-set netlist   [setting SYNTH_NETLIST_FILES [file join $build synth mfit.v]]
+set floorplan_def [setting CHECK_FLOORPLAN_DEF [file join $build floorplan mfit.def]]
 set chains    [setting CHECK_CHAINS [file join $build place chains.txt]]
 
 set utilization [setting CORE_UTILIZATION 63]
@@ -32,7 +32,7 @@ proc check {ok text} {
     }
 }
 
-foreach path [list $def_file $netlist $chains] {
+foreach path [list $def_file $floorplan_def $chains] {
     if {![file exists $path]} {
         puts "FAIL missing input $path"
         exit 1
@@ -84,19 +84,34 @@ if {$frozen_w ne "" && $frozen_h ne ""} {
         "core equals the frozen outline, $frozen_w x $frozen_h um"
 }
 
-# Utilization of the synthesized netlist, macros included, over the core
+# Utilization at the floorplan, macros included, over the core
 puts "\n-- utilization at the floorplan"
+
+# Count the cells of the floorplan, after the scan swap and before any
+# repair, by their masters; taps are not counted.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 set instances 0
-set netlist_in [open $netlist]
-while {[gets $netlist_in line] >= 0} {
-    if {![regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> master_name]} {
+set in_components 0
+set def_in [open $floorplan_def]
+while {[gets $def_in line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+        continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+        break
+    }
+    if {!$in_components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
         continue
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
+        puts "FAIL unknown master $master_name in $floorplan_def"
+        exit 1
+    }
+    if {[string match TAPCELL* $master_name]} {
         continue
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -107,9 +122,13 @@ while {[gets $netlist_in line] >= 0} {
     }
     incr instances
 }
-close $netlist_in
+close $def_in
+if {$instances == 0} {
+    puts "FAIL no components in $floorplan_def"
+    exit 1
+}
 set start_use [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-puts [format "synthesized %d cells: %.1f um2 of cells and %.1f um2 of macros" $instances $cell_area $macro_area]
+puts [format "floorplan with scan flops: %d cells, %.1f um2 of cells and %.1f um2 of macros" $instances $cell_area $macro_area]
 check [expr {abs($start_use - $utilization) <= $tolerance}] \
     [format "starting utilization %.2f%% is within %s points of %s%%" $start_use $tolerance $utilization]
 
