@@ -144,7 +144,7 @@ power-windows: final
 clock-report: final
 	$(PNR) scripts/clock_report.tcl
 
-PROJECT_CHECKS = check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
+PROJECT_CHECKS = check-floorplan check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
                  check-gating power-windows clock-report
 
 # Run every project check, and fail at the end if one failed
