@@ -394,3 +394,22 @@ In shift mode both clocks run at 100 MHz and ``scan_en`` selects the 16 scan
 chains. Fifteen chains hold the core domain's flip-flops and one the register
 domain's. No chain crosses clocks, and the first stage of a synchronizer is
 never the end of a chain. Clock gates take ``scan_en`` on their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The outline and the
+north pin order are fixed from then on and are never grown:
+
+======================== ==============================================
+Item                     Frozen value
+======================== ==============================================
+Die                      241.920 x 151.200 um (36,578 um2), 1.600 to 1
+Core                     239.760 x 149.040 um, 1.08 um from each die edge
+Starting utilization     63.08% with the scan flip-flops
+North pins, west to east vec_data[0] to [63], vec_valid, vec_ready,
+                         par_data[0] to [127], par_valid, par_ready
+======================== ==============================================
+
+A later change of the RTL needs a reason from a report, a review or a
+failing test, and is rebuilt through the whole flow and sign-off.

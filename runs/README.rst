@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is setup at
-SS with 5% OCV and 27 ps uncertainty, hold at SS and FF; utilization counts
+SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
+it ran (runs 5 and 6) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -15,6 +16,7 @@ Run Record                  Commit         Stage  Cells WNS ps TNS ps      Hold 
 3   placement-repair        earlier RTL    place  89158 +9.2   0           n/a     0     n/a      23,082
 4   ci-placement            35fb419        place  86816 +7.2   0           n/a     0     n/a      23,082
 5   first-route             earlier RTL    final  98764 +26.0  0           +7.7    0     0        23,719
+6   full-flow               d668dbe        gds    98358 +19.7  0           +9.1    0     0        23,721
 === ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
