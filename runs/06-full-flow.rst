@@ -110,4 +110,10 @@ abstracts state. The DRC deck ran on 80 of the die's 400 windows, drawn by
 its seed, and set aside 44,513 markers in 14 rules that stock blocks break
 too; the other 320 windows were not run. The run's main figures were then
 recorded in ``runs/signoff.csv`` by a second whole run with ``--record``
-on a clean checkout of commit f49b0f6, whose layout is the same.
+on a clean checkout of commit f49b0f6, whose layout is the same (the
+commits between change checks and documents only). It ended:
+
+.. code-block:: text
+
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mfit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
