@@ -88,3 +88,9 @@ max = 3600
 [[goal]]
 figure = "bench_max_param_latency"
 max = 500
+
+# Outline fixed at RTL freeze and never grown: die 241.920 x 151.200 um (1.6:1),
+# from 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36578.4
