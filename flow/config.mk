@@ -42,6 +42,11 @@ export PDN_TCL = flow/pdn.tcl
 export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 2.7
 
+# At 0.3 two M5 straps overlapped the east ends of the west ring banks'
+# supply stripes by 16 and 40 nm, too little for a via; one track east
+# clears them.
+export PDN_M5_OFFSET = 0.348
+
 # Placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1

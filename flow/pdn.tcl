@@ -11,7 +11,11 @@ set m7_offset [setting PDN_M7_OFFSET 2.7]
 define_pdn_grid -name core -voltage_domains Core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 offset keeps every strap over an SRAM either fully on the ends of
+# its M4 supply stripes or clear of them, since a strap that overlaps a
+# stripe end by less than its width gets no via there.
+set m5_offset [setting PDN_M5_OFFSET 0.3]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}

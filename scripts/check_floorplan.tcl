@@ -235,6 +235,125 @@ foreach a $macros {
 }
 check [expr {$crowded == 0}] "macros keep $halo um apart from each other"
 
+# Power grid over the SRAMs
+puts "\n-- power grid over the SRAMs"
+
+# Place a master's rectangle as the instance's orientation puts it
+proc placed_box {inst rect} {
+    set origin [$inst getLocation]
+    set x0 [lindex $origin 0]
+    set y0 [lindex $origin 1]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set xa [$rect xMin]
+    set xb [$rect xMax]
+    set ya [$rect yMin]
+    set yb [$rect yMax]
+    switch -- [$inst getOrient] {
+        R0   { return [list [expr {$x0 + $xa}] [expr {$y0 + $ya}] [expr {$x0 + $xb}] [expr {$y0 + $yb}]] }
+        MY   { return [list [expr {$x0 + $width - $xb}] [expr {$y0 + $ya}] [expr {$x0 + $width - $xa}] [expr {$y0 + $yb}]] }
+        MX   { return [list [expr {$x0 + $xa}] [expr {$y0 + $height - $yb}] [expr {$x0 + $xb}] [expr {$y0 + $height - $ya}]] }
+        R180 { return [list [expr {$x0 + $width - $xb}] [expr {$y0 + $height - $yb}] [expr {$x0 + $width - $xa}] [expr {$y0 + $height - $ya}]] }
+    }
+    error "unexpected orientation [$inst getOrient] of [$inst getName]"
+}
+
+# Collect the M5 straps and the M4-M5 vias of each supply net
+foreach net_name {VDD VSS} {
+    set straps($net_name) {}
+    set vias($net_name) {}
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        puts "FAIL no supply net $net_name"
+        exit 1
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "M4"} {
+                    dict lappend vias($net_name) [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M5"} {
+                lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+# Every M5 strap that crosses an SRAM supply stripe must cover it across its
+# whole width and carry a via there, or stay clear of it.
+set crossings 0
+set grazing {}
+set unjoined {}
+foreach inst $macros {
+    foreach net_name {VDD VSS} {
+        set mterm [[$inst getMaster] findMTerm $net_name]
+        if {$mterm eq "NULL"} {
+            lappend unjoined "[$inst getName] has no $net_name pin"
+            continue
+        }
+        set stripes {}
+        foreach mpin [$mterm getMPins] {
+            foreach rect [$mpin getGeometry] {
+                if {[[$rect getTechLayer] getName] eq "M4"} {
+                    lappend stripes [placed_box $inst $rect]
+                }
+            }
+        }
+        foreach strap $straps($net_name) {
+            lassign $strap sx0 sy0 sx1 sy1
+            foreach stripe $stripes {
+                lassign $stripe px0 py0 px1 py1
+                if {$sy0 > $py0 || $sy1 < $py1} {
+                    continue
+                }
+                set overlap [expr {min($sx1, $px1) - max($sx0, $px0)}]
+                if {$overlap <= 0} {
+                    continue
+                }
+                set where [format "%s %s at x = %.3f, y = %.3f um" [$inst getName] $net_name [um $sx0] [um $py0]]
+                if {$overlap < $sx1 - $sx0} {
+                    lappend grazing [format "%s: strap overlaps the stripe by %.3f um of %.3f" $where [um $overlap] [um [expr {$sx1 - $sx0}]]]
+                    continue
+                }
+                incr crossings
+                set joined 0
+                set centre [expr {($sx0 + $sx1) / 2}]
+                set candidates {}
+                if {[dict exists $vias($net_name) $centre]} {
+                    set candidates [dict get $vias($net_name) $centre]
+                }
+                foreach via $candidates {
+                    lassign $via vx0 vy0 vx1 vy1
+                    if {$vx0 >= $sx0 && $vx1 <= $sx1 && $vy0 >= $py0 && $vy1 <= $py1} {
+                        set joined 1
+                        break
+                    }
+                }
+                if {!$joined} {
+                    lappend unjoined "$where: no M4-M5 via"
+                }
+            }
+        }
+    }
+}
+puts "  $crossings crossings of M5 straps over SRAM supply stripes"
+check [expr {$crossings > 0}] "M5 straps cross the SRAM supply stripes"
+check [expr {[llength $grazing] == 0}] \
+    "no M5 strap overlaps an SRAM supply stripe by less than its width ([llength $grazing] found)"
+foreach line [lrange $grazing 0 4] {
+    puts "  $line"
+}
+check [expr {[llength $unjoined] == 0}] "every strap over an SRAM supply stripe joins it by a via ([llength $unjoined] missing)"
+foreach line [lrange $unjoined 0 4] {
+    puts "  $line"
+}
+
 # Pins
 puts "\n-- pins"
 set north {}
