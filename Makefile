@@ -130,13 +130,14 @@ scan-shift: final
 	scripts/scan_shift.sh $(BUILD)/final/mfit.v $(BUILD)/place/chains.txt final
 
 check-vt: final
-	openroad -no_init -exit scripts/check_vt_share.tcl
+	$(PNR) scripts/check_vt_share.tcl
 
 check-utilization: final
-	openroad -no_init -exit scripts/check_utilization.tcl
+	CHECK_STAGE=floorplan $(PNR) scripts/check_utilization.tcl
+	CHECK_STAGE=final $(PNR) scripts/check_utilization.tcl
 
 check-gating: final
-	openroad -no_init -exit scripts/check_gating.tcl
+	$(PNR) scripts/check_gating.tcl
 
 power-windows: final
 	ACTIVITY_SIM=tools/activity_sim.sh python3 scripts/power_windows.py
