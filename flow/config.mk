@@ -53,8 +53,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# Clock tree
-export CTS_BUF_CELL = BUFx12_ASAP7_75t_L
+# Clock tree in SLVT buffers of three sizes, the largest at the root. An
+# all-LVT BUFx12 tree had 337 to 371 ps of insertion, 41% of the period,
+# and the 5% derate on its unshared part cost setup.
+export CTS_BUF_CELL = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair margins in ps, the library's unit
@@ -68,9 +72,10 @@ export MAX_ROUTING_LAYER = M7
 # Stages after placement, on eight threads
 export LAYOUT_THREADS = 8
 
-# Clock tree stage
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Clock tree stage. Leaf clusters of up to 32 sinks over 60 um take a
+# level out of the tree.
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_APPLY_NDR = root_only
 
 # Routing stage

@@ -98,8 +98,8 @@ print_stage "clock tree"
 set start [clock seconds]
 set tree_buffer [setting CTS_BUF_CELL BUFx12_ASAP7_75t_L]
 clock_tree_synthesis \
-    -buf_list $tree_buffer \
-    -root_buf $tree_buffer \
+    -buf_list [setting CTS_BUF_LIST $tree_buffer] \
+    -root_buf [setting CTS_ROOT_BUF $tree_buffer] \
     -sink_clustering_size [setting CTS_CLUSTER_SIZE 24] \
     -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER 40] \
     -apply_ndr [setting CTS_APPLY_NDR half] \
