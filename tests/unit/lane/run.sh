@@ -88,6 +88,40 @@ isolation_fault() {
     grep -q 'product inputs changed' "$work/out.txt"
 }
 
+# Check the weights at both ends of the table on one lane, in the simulator and in Verilator
+table_ends() {
+    work=$build/table_ends
+    mkdir -p "$work"
+    "$root/tools/unit_sim.sh" "$work/sim" "$here/table.f" tb_lane_table 1 > "$work/sim.txt" 2>&1
+    status=$?
+    cat "$work/sim.txt"
+    [ "$status" -eq 0 ] && grep -q 'tb_lane_table: PASS' "$work/sim.txt" || return 1
+    verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -F "$here/table.f" --top-module tb_lane_table -Mdir "$work/verilator" -j 2 --build-jobs 2 \
+        > "$work/build.txt" 2>&1 || { tail -20 "$work/build.txt"; return 1; }
+    "$work/verilator/Vtb_lane_table" > "$work/verilator.txt" 2>&1
+    status=$?
+    cat "$work/verilator.txt"
+    [ "$status" -eq 0 ] && grep -q 'tb_lane_table: PASS' "$work/verilator.txt"
+}
+
+# Give the lane a nonzero fraction beyond the table and expect the bench to notice
+table_fraction_fault() {
+    work=$build/table_fraction_fault
+    mkdir -p "$work"
+    sed "365s/beyond_table ? 8'd0 : table_position/beyond_table ? 8'd2 : table_position/" "$rtl/mfit_lane.sv" \
+        > "$work/mfit_lane.sv"
+    if cmp -s "$work/mfit_lane.sv" "$rtl/mfit_lane.sv"; then
+        echo "the fraction to change was not found"
+        return 1
+    fi
+    sed -e "s|^../../../rtl/mfit_lane.sv|$work/mfit_lane.sv|" -e "s|^\.\./\.\./\.\./|$root/|" \
+        -e "s|^tb_lane_table.sv|$here/tb_lane_table.sv|" "$here/table.f" > "$work/table.f"
+    "$root/tools/unit_sim.sh" "$work" "$work/table.f" tb_lane_table 1 > "$work/out.txt" 2>&1
+    cat "$work/out.txt"
+    grep -q 'tb_lane_table: FAIL' "$work/out.txt" && ! grep -q 'tb_lane_table: PASS' "$work/out.txt"
+}
+
 synth() {
     "$root/tools/unit_synth.sh" "$build/synth_$1" "$2" "$here/unit.sdc" "$3" $4 | tee "$build/synth_$1.txt"
 }
@@ -104,6 +138,8 @@ done
 check verilator_lanes2 verilated 2
 check verilator_lanes3 verilated 3
 check isolation_fault_detected isolation_fault
+check table_ends table_ends
+check table_fraction_fault_detected table_fraction_fault
 
 # Synthesize one lane, the accumulator and the table at two lanes on request
 if [ "$1" = "--synth" ]; then

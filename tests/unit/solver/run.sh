@@ -83,6 +83,42 @@ fma() {
     "$work/fma_harness" "+count=$fma_count" "+seed=$seed"
 }
 
+# Check operands that the solver never sends against binary32 results worked
+# out by hand, in the simulator and in Verilator
+fma_special() {
+    work=$build/fma_special
+    mkdir -p "$work"
+    "$root/tools/unit_sim.sh" "$work/sim" "$here/fma_special.f" fma_special_tb "$seed" > "$work/sim.txt" 2>&1
+    status=$?
+    cat "$work/sim.txt"
+    [ "$status" -eq 0 ] && grep -q '^BENCH PASS' "$work/sim.txt" || return 1
+    (cd "$here" && verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint \
+        -Wno-style -F "$here/fma_special.f" --top-module fma_special_tb -Mdir "$work/verilator" \
+        -o fma_special_tb) > "$work/build.txt" 2>&1 || { tail -20 "$work/build.txt"; return 1; }
+    "$work/verilator/fma_special_tb" > "$work/verilator.txt" 2>&1
+    status=$?
+    cat "$work/verilator.txt"
+    [ "$status" -eq 0 ] && grep -q '^BENCH PASS' "$work/verilator.txt"
+}
+
+# Change one line of a copy of the FMA and expect the special bench to fail
+fma_changed() {
+    name=$1
+    edit=$2
+    work=$build/fma_changed_$name
+    mkdir -p "$work"
+    sed "$edit" "$rtl/mfit_fma.sv" > "$work/mfit_fma.sv"
+    if cmp -s "$work/mfit_fma.sv" "$rtl/mfit_fma.sv"; then
+        echo "the line to change was not found: $edit"
+        return 1
+    fi
+    sed -e "s|^\.\./\.\./\.\./rtl/mfit_fma.sv|$work/mfit_fma.sv|" -e "s|^\.\./\.\./\.\./|$root/|" \
+        -e "s|^fma_special_tb.sv|$here/fma_special_tb.sv|" "$here/fma_special.f" > "$work/files.f"
+    "$root/tools/unit_sim.sh" "$work" "$work/files.f" fma_special_tb "$seed" > "$work/out.txt" 2>&1
+    cat "$work/out.txt"
+    grep -q '^BENCH FAIL' "$work/out.txt" && ! grep -q '^BENCH PASS' "$work/out.txt"
+}
+
 # Problems from tile windows, solved by the reference model
 vectors() {
     make -s -C "$root/model" "$root/build/model/mfit_solve" || return 1
@@ -150,6 +186,9 @@ check lint_slots2 lint 2
 check lint_slots3 lint 3
 check fma_against_fmaf fma
 grep -h '^fma: seed' "$build/fma_against_fmaf.log"
+check fma_special_operands fma_special
+check fma_nan_test_of_b_broken fma_changed b_nan "136s/(b_exp == 8'hff)/(b_exp == 8'hfd)/"
+check fma_boundary_flag_stuck fma_changed boundary "410s/s3_exp == lead_signed;/1'b1;/"
 check reference_vectors vectors
 check verilator_build_slots2 verilated 2
 check verilator_build_slots3 verilated 3
