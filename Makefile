@@ -18,7 +18,8 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all cases test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
-        power-windows clock-report images layout-images views signoff project-checks ci ci-steps tool-commands
+        power-windows clock-report images layout-images views signoff project-checks ci ci-steps tool-commands \
+        power-breakdown isolation
 
 all: place
 
@@ -141,12 +142,21 @@ check-gating: final
 
 power-windows: final
 	ACTIVITY_SIM=tools/activity_sim.sh python3 scripts/power_windows.py
+	python3 scripts/power_breakdown.py
+
+# Power by unit from the last power-windows run
+power-breakdown:
+	python3 scripts/power_breakdown.py
+
+# Toggles of the lanes' product nets over zero-weight and unusable tiles
+isolation: final
+	ACTIVITY_SIM=tools/activity_sim.sh python3 scripts/isolation.py
 
 clock-report: final
 	$(PNR) scripts/clock_report.tcl
 
 PROJECT_CHECKS = check-floorplan check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
-                 check-gating power-windows clock-report
+                 check-gating power-windows isolation clock-report
 
 # Run every project check, and fail at the end if one failed
 project-checks: gds

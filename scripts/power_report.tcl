@@ -55,3 +55,12 @@ puts "$window: power"
 report_power -digits 6
 report_power -digits 6 -format json > $json_file
 puts "$window: wrote $json_file"
+
+# Write the power of every cell but fill and taps, for the breakdown by unit
+if {[info exists ::env(POWER_INSTANCES)]} {
+    set instances_file $::env(POWER_INSTANCES)
+    set cells [get_cells * -filter "ref_name !~ FILLER* && ref_name !~ TAPCELL*"]
+    puts "$window: power of [llength $cells] cells"
+    report_power -instances $cells -digits 9 -format json > $instances_file
+    puts "$window: wrote $instances_file"
+}

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import hashlib
 import json
 import os
 import re
@@ -13,13 +14,15 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BUILD = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "mfit")))
-OUT = os.path.abspath(os.environ.get("POWER_DIR", os.path.join(ROOT, "build", "targets", "power")))
+OUT = os.path.abspath(os.environ.get("POWER_DIR", os.path.join(BUILD, "power")))
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 ACTIVITY_SIM = os.environ.get("ACTIVITY_SIM", os.path.join(ROOT, "tools", "activity_sim.sh"))
 OPENROAD = os.environ.get("OPENROAD", "openroad")
 SLOTS = int(os.environ.get("POWER_JOBS", "3"))
 IDLE_LIMIT = float(os.environ.get("IDLE_RATIO_LIMIT_PCT", "15"))
 PREVIEW_LIMIT = float(os.environ.get("PREVIEW_RATIO_LIMIT_PCT", "45"))
+UNKNOWN_LIMIT = float(os.environ.get("UNKNOWN_LIMIT_PCT", "0"))
+START_SEED = int(os.environ.get("SRAM_START_SEED", "1"))
 
 FINAL = os.path.join(BUILD, "final")
 NETLIST = os.path.join(FINAL, "mfit.v")
@@ -29,6 +32,8 @@ SPEF = os.path.join(OUT, "mfit.spef")
 TT_SDC = os.path.join(OUT, "mfit_tt.sdc")
 CLOCK_PS = round(1000 * json.load(open(os.path.join(ROOT, "design.json")))["clocks"][0]["period_ns"])
 BENCH_TOP = "mfit_tb"
+START_TOP = "mfit_activity_start"
+TOPS = BENCH_TOP + "," + START_TOP
 DUT_SCOPE = "mfit_tb.dut"
 WINDOWS = ("full", "idle", "preview")
 EDGES = ["%s_%s_ns" % (window, side) for window in WINDOWS for side in ("start", "end")]
@@ -90,14 +95,46 @@ def write_cell_models(path):
 
 # Use the kit's clock-gate model in place of the testbench's own, which
 # would define the same module twice.
-def write_gate_list(path, models):
+def write_gate_list(path, models, extra=()):
     bench = json.load(open(os.path.join(ROOT, "design.json")))["bench"]
     lines = ["--timescale " + bench["timescale"], models, NETLIST]
     for name in bench["files"]:
         if not name.startswith("tb/cells/"):
             lines.append(need(os.path.join(ROOT, name)))
+    lines.extend(extra)
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
+
+
+# Fill every SRAM and its read register with random words at time zero, as
+# silicon starts. The bench's macro models start as X, so words read before
+# their first write, and the outputs of a macro before its first read, would
+# leave X on the nets behind them.
+def write_start_module(path):
+    macros = re.findall(r"^ (fakeram_256x(\d+)) (\\\S+ |\w+)", open(NETLIST).read(), re.M)
+    if not macros:
+        raise Failure("no SRAM instances in %s" % NETLIST)
+    lines = ["// SRAM contents at the start of an activity run", "",
+             "module %s;" % START_TOP, "",
+             "    int unsigned state = 32'd%d;" % (0x9E3779B9 ^ START_SEED), "",
+             "    function automatic logic [31:0] draw();",
+             "        state ^= state << 13;",
+             "        state ^= state >> 17;",
+             "        state ^= state << 5;",
+             "        return state;",
+             "    endfunction", "",
+             "    initial begin"]
+    for _, width, instance in macros:
+        words = ", ".join(["draw()"] * (int(width) // 32))
+        scope = "%s.%s" % (DUT_SCOPE, instance if instance.endswith(" ") else instance + " ")
+        lines.append("        for (int word = 0; word < 256; word++) begin")
+        lines.append("            %s.mem[word] = {%s};" % (scope, words))
+        lines.append("        end")
+        lines.append("        %s.rd_out = {%s};" % (scope, words))
+    lines += ["    end", "", "endmodule"]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return len(macros)
 
 
 # The final SDC names the slow library in its driving cells. Drop the
@@ -258,14 +295,16 @@ def measure():
     # Prepare the gate-level run
     models = os.path.join(OUT, "cells.v")
     write_cell_models(models)
+    start = os.path.join(OUT, "sram_start.sv")
+    say("%d SRAMs start from random words" % write_start_module(start))
     gate_list = os.path.join(OUT, "gate.f")
-    write_gate_list(gate_list, models)
+    write_gate_list(gate_list, models, [start])
     write_typical_sdc()
 
     # Find the window edges in a whole workload run on the final netlist
     say("workload run on the final netlist for the window edges")
     edge_log = os.path.join(OUT, "gate_workload.log")
-    code = subprocess.call([ACTIVITY_SIM, gate_list, BENCH_TOP, edge_log, "-", "-", "-", "-", "+test=workload"],
+    code = subprocess.call([ACTIVITY_SIM, gate_list, TOPS, edge_log, "-", "-", "-", "-", "+test=workload"],
                            cwd=ROOT)
     edges = figures(edge_log)
     if code != 0 or "BENCH PASS" not in open(edge_log).read():
@@ -284,7 +323,7 @@ def measure():
     for window in ("preview", "idle", "full"):
         start, end = ps(edges[window + "_start_ns"]), ps(edges[window + "_end_ns"])
         jobs.append(Job("simulation " + window,
-                        [ACTIVITY_SIM, gate_list, BENCH_TOP, os.path.join(OUT, "gate_%s.log" % window),
+                        [ACTIVITY_SIM, gate_list, TOPS, os.path.join(OUT, "gate_%s.log" % window),
                          os.path.join(OUT, "%s_nets.saif" % window), DUT_SCOPE, str(start), str(end),
                          "+test=workload"],
                         os.path.join(OUT, "gate_%s.job.log" % window)))
@@ -307,6 +346,7 @@ def measure():
                         environment={"POWER_WINDOW": window, "POWER_DEF": DEF, "POWER_SPEF": SPEF,
                                      "POWER_SDC": TT_SDC, "POWER_SAIF": os.path.join(OUT, "%s.saif" % window),
                                      "POWER_JSON": os.path.join(OUT, "%s.json" % window),
+                                     "POWER_INSTANCES": os.path.join(OUT, "%s_cells.json" % window),
                                      "POWER_SCOPE": "mfit_tb/dut"}))
     run_jobs(jobs)
 
@@ -329,6 +369,44 @@ def check_gate_run(window, edges, end_ps):
             raise Failure("%s: %s is %s, in the whole run %s" % (window, edge, found.get(edge), edges[edge]))
 
 
+# Unknown (X) time of the block's nets in one window, and the units that hold
+# most of it
+def unknown_time(net_saif):
+    text = open(need(net_saif)).read()
+    recorded = int(re.search(r"\(DURATION (\d+)\)", text).group(1))
+    block = re.search(r"^\(INSTANCE dut\n\(NET\n(.*?)^\)$", text, re.M | re.S)
+    if not block:
+        raise Failure("no nets of the block in %s" % net_saif)
+    nets = 0
+    total = 0
+    units = {}
+    for name, x_time in re.findall(r"^\((\S+) .*\(TX (\d+)\)", block.group(1), re.M):
+        nets += 1
+        if x_time == "0":
+            continue
+        total += int(x_time)
+        unit = re.sub(r"\[\d+\]", "", name.replace("\\", "").split(".")[0]) if "." in name else "top level"
+        units[unit] = units.get(unit, 0) + int(x_time)
+    share = 100.0 * total / (nets * recorded)
+    worst = sorted(units.items(), key=lambda item: -item[1])[:3]
+    return share, ["%s %.3f%%" % (unit, 100.0 * value / (nets * recorded)) for unit, value in worst]
+
+
+def provenance():
+    digest = hashlib.sha256(open(NETLIST, "rb").read()).hexdigest()[:12]
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
+                                text=True).stdout.strip() or "unknown"
+        changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "flow", "constraints", "design.json"],
+                                 cwd=ROOT, capture_output=True, text=True).stdout.strip()
+    except OSError:
+        commit, changed = "unknown", ""
+    written = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(NETLIST)))
+    return "netlist %s (sha256 %s, written %s UTC), repository at commit %s%s" % (
+        os.path.relpath(NETLIST, ROOT), digest, written, commit,
+        " with local changes to the design files" if changed else "")
+
+
 def report():
     spans = json.load(open(need(os.path.join(OUT, "windows.json"))))
     rows = {}
@@ -345,22 +423,31 @@ def report():
             raise Failure("%s: power groups do not add up to the total" % window)
         rows[window] = (cells, groups["Macro"]["total"])
 
-    lines = ["", "Standard-cell power at TT (0.7 V, 25 C), mW, with extracted parasitics",
-             "%-8s %21s %9s %9s %9s %9s %11s" % ("window", "span (ns)", "internal", "switching", "leakage",
-                                                "cells", "SRAM (est)")]
+    lines = ["", "Power at TT (0.7 V, 25 C), mW, with extracted parasitics, from %s" % provenance(),
+             "%-8s %21s %9s %9s %9s %13s %14s %14s" % ("window", "span (ns)", "internal", "switching", "leakage",
+                                                      "cells (meas)", "SRAMs (est)", "sum (est)")]
     for window in WINDOWS:
         cells, sram = rows[window]
         start, end = spans[window]
-        lines.append("%-8s %10.1f-%10.1f %9.3f %9.3f %9.3f %9.3f %11.3f" % (
+        lines.append("%-8s %10.1f-%10.1f %9.3f %9.3f %9.3f %13.3f %14.3f %14.3f" % (
             window, start, end, 1e3 * cells["internal"], 1e3 * cells["switching"], 1e3 * cells["leakage"],
-            1e3 * cells["total"], 1e3 * sram))
-    lines.append("SRAM figures are estimates from the typical-only abstract and stay out of the ratios.")
+            1e3 * cells["total"], 1e3 * sram, 1e3 * (cells["total"] + sram)))
+    lines.append("The SRAM figures are estimates from the typical-only abstracts and stay out of the ratios.")
     lines.append("")
+
+    # Judge the unknown time before the ratios, which count it as no activity
+    failed = False
+    for window in WINDOWS:
+        share, worst = unknown_time(os.path.join(OUT, "%s_nets.saif" % window))
+        above = share > UNKNOWN_LIMIT
+        failed |= above
+        lines.append("%s: %.4f%% of net time unknown (X), %s the allowed %g%%%s" % (
+            window, share, "above" if above else "within", UNKNOWN_LIMIT,
+            ", most in " + ", ".join(worst) if above else ""))
 
     full = rows["full"][0]["total"]
     if full <= 0:
         raise Failure("full-load power is not positive")
-    failed = False
     for window, limit in (("idle", IDLE_LIMIT), ("preview", PREVIEW_LIMIT)):
         ratio = 100.0 * rows[window][0]["total"] / full
         failed |= ratio > limit
@@ -387,9 +474,9 @@ def main():
         print("FAIL %s: %s" % (type(error).__name__, error))
         return 1
     if passed:
-        print("PASS power ratios within the limits")
+        print("PASS power ratios and unknown time within the limits")
         return 0
-    print("FAIL power ratios above the limits")
+    print("FAIL power ratios or unknown time above the limits")
     return 1
 
 
