@@ -1,7 +1,7 @@
 #!/bin/sh
 # Simulator hook for activity runs
 file_list=$1
-top=$2
+tops=$2
 log=$3
 saif=$4
 scope=$5
@@ -19,7 +19,21 @@ if [ "$to_ps" != "-" ]; then
     options="$options -timeout $to_ps"
 fi
 
-poppy sim -f "$file_list" --top "$top" $options "$@" > "$log" 2>&1
+# Start every flip-flop and latch of the kit's models from a fixed random
+# state, as silicon does, because flops without reset would otherwise read X
+# until their first load. ACTIVITY_START=x keeps the unknown start.
+case ${ACTIVITY_START:-random} in
+    random) options="$options -initreg random:${ACTIVITY_START_SEED:-1}" ;;
+    x) ;;
+    *) echo "activity_sim: ACTIVITY_START must be random or x" >&2; exit 2 ;;
+esac
+
+# TOPS holds one or more top modules, separated by commas
+for top in $(echo "$tops" | tr ',' ' '); do
+    options="$options --top $top"
+done
+
+poppy sim -f "$file_list" $options "$@" > "$log" 2>&1
 result=$?
 
 # A run cut at the end of its window stops with 1 and reports the timeout.
