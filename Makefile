@@ -18,7 +18,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all cases test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
-        power-windows clock-report images layout-images views signoff project-checks ci ci-steps tool-commands \
+        power-windows clock-report images layout-images views update-views signoff project-checks ci ci-steps tool-commands \
         power-breakdown isolation
 
 all: place
@@ -92,22 +92,40 @@ layout-images: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/mfit.def IMAGE_DIR=$(BUILD)/final \
 	    openroad -no_init -exit scripts/layout_images.tcl
 
-# Hand-off views of the finished macro, with a timing model for each corner
+# Hand-off views of the finished macro, with constraints for each mode and a
+# timing model for each mode and corner, every one in a session of its own
 VIEWS = $(BUILD)/views
 export VIEW_CORNERS = SS FF TT
-views_inputs = $(BUILD)/final/mfit.odb $(BUILD)/final/mfit.gds flow/views.tcl flow/views_common.tcl flow/late_common.tcl
-views_outputs = $(addprefix $(VIEWS)/mfit,.gds .lef .v .sdc $(VIEW_CORNERS:%=_%.spef))
-model_inputs = $(BUILD)/final/mfit.odb $(VIEWS)/mfit.sdc flow/timing_model.tcl flow/views_common.tcl flow/late_common.tcl
+export VIEW_MODES = func shift
+views_inputs = $(BUILD)/final/mfit.odb $(BUILD)/final/mfit.gds flow/views.tcl flow/views_common.tcl
+views_outputs = $(addprefix $(VIEWS)/mfit,.gds .lef _pins.txt .v $(VIEW_CORNERS:%=_%.spef))
+constraints_inputs = $(BUILD)/final/mfit.odb $(VIEWS)/mfit_$(firstword $(VIEW_CORNERS)).spef \
+                     flow/view_constraints.tcl flow/views_common.tcl
+model_inputs = $(BUILD)/final/mfit.odb flow/timing_model.tcl flow/views_common.tcl
+VIEW_SUMS = mfit.gds mfit.v $(VIEW_CORNERS:%=mfit_%.spef)
+TEXT_VIEWS = mfit.lef mfit_pins.txt $(VIEW_MODES:%=mfit_%.sdc) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=mfit_$(mode)_%.lib))
 
 views: gds
 	$(STAGE) views -i "$(views_inputs) $(LAYOUT_COMMON)" -o "$(views_outputs)" -t "$(PNR_VERSION)" -- \
 	    $(PNR) flow/views.tcl
-	set -e; for corner in $(VIEW_CORNERS); do \
-	    $(STAGE) views_$$corner -i "$(model_inputs) $(VIEWS)/mfit_$$corner.spef $(LAYOUT_COMMON)" \
-	        -o "$(VIEWS)/mfit_$$corner.lib" -t "$(PNR_VERSION)" -- \
-	        env VIEWS_CORNER=$$corner $(PNR) flow/timing_model.tcl; \
+	set -e; for mode in $(VIEW_MODES); do \
+	    $(STAGE) views_$$mode -i "$(constraints_inputs) constraints/mfit_$$mode.sdc $(LAYOUT_COMMON)" \
+	        -o "$(VIEWS)/mfit_$$mode.sdc" -t "$(PNR_VERSION)" -- \
+	        env VIEWS_MODE=$$mode $(PNR) flow/view_constraints.tcl; \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(STAGE) views_$${mode}_$$corner \
+	            -i "$(model_inputs) $(VIEWS)/mfit_$$mode.sdc $(VIEWS)/mfit_$$corner.spef $(LAYOUT_COMMON)" \
+	            -o "$(VIEWS)/mfit_$${mode}_$$corner.lib" -t "$(PNR_VERSION)" -- \
+	            env VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(PNR) flow/timing_model.tcl; \
+	    done; \
 	done
+	cd $(VIEWS) && sha256sum $(VIEW_SUMS) > SHA256SUMS
 	$(PNR) flow/check_views.tcl
+
+# Copy the text views of the built layout into views/ for committing
+update-views: views
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/
 
 # Constraints, macros, supplies, routes and slack of the repaired layout
 check-layout: eco
@@ -168,8 +186,8 @@ project-checks: gds
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "every project check passed"
 
-# Full sign-off of the finished layout, then the project checks
-signoff: gds
+# Full sign-off of the finished layout and its views, then the project checks
+signoff: views
 	@status=0; \
 	$(SIGNOFF) run signoff/mfit.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfit || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

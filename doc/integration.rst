@@ -16,15 +16,58 @@ matcher and warper channels. Every other pin is on M4 along the west edge.
 The abstract blocks M1 to M7 over the whole die, so your routes cross the
 macro on M8 and M9 only.
 
-Supply
-------
+The pin-order file ``views/mfit_pins.txt`` is generated from the final
+layout. It lists every signal pin with its edge, its order along the edge,
+its layer and the centre of its shape, and every supply strap with its
+layer and centre. The order counts from 1, west to east on the north edge
+and south to north on the west edge:
+
+=========== ===== ===== ============================ ===========================
+Edge        Layer Pins  First and last               Span of the centres (um)
+=========== ===== ===== ============================ ===========================
+north       M5    196   vec_data[0], par_ready       x = 2.076 to 239.820
+west        M4    116   scan_in[0], reg_rdata[31]    y = 2.076 to 49.068
+=========== ===== ===== ============================ ===========================
+
+Take pin positions from this file or from the LEF. The north order is frozen
+with the outline, while the west positions may move with a new layout, which
+comes with a new file.
+
+Supply and IR drop
+------------------
 
 VDD and VSS are the macro's M7 straps, 22 of each, 0.544 um wide and 10.8 um
-apart, running the full height of the core. Join them from your M8 straps.
-The IR figures of sign-off assume M8 straps of each net 20 um apart, VDD at
-y = 10 + 20 k um and VSS at y = 20 + 20 k um from the macro's lower edge,
-with a feed point at every crossing. A sparser top grid drops more, so check
-the drop of the two levels together against the chip's budget.
+apart, running the full height of the core (y = 1.071 to 150.129 um). The
+first VSS strap is centred at x = 3.78 um and the first VDD strap at
+x = 9.18 um. Join them from your M8 straps.
+
+Sign-off measures the block's static drop at TT (0.70 V) with the workload's
+power, feeding each net as an ideal source at fixed points on its M7 straps.
+The points are the crossings of every strap with M8 straps of the same net
+taken 20 um apart, VDD at y = 10 + 20 k um and VSS at y = 20 + 20 k um from
+the macro's lower edge, which gives 7 rows of 22, or 154 points, on each net.
+The measured drop is therefore the block's own, from those points down to the
+cells. Your grid adds its own drop from the bumps to the same points, and the
+two add up against the limit of 3% of the supply:
+
+====== =========================== =============================== ==========
+Net    Block drop (sign-off)       Left for your grid at the       Share of
+                                   feed points                     the limit
+====== =========================== =============================== ==========
+VDD    1.09% (7.6 mV)              1.91% (13.4 mV)                 64%
+VSS    0.97% (6.8 mV)              2.03% (14.2 mV)                 68%
+====== =========================== =============================== ==========
+
+These figures come from the current layout, and the run record of the
+closing layout gives the final ones. Your grid may drop no more than the
+figure above at any feed point. A top grid sparser than the assumed one
+feeds fewer points, so the block then drops more than it does here, and you
+must then analyse the two levels together.
+
+Power
+-----
+
+Power figures are given in the run record of the closing layout.
 
 Clocks and constraints
 ----------------------
@@ -34,21 +77,101 @@ as unrelated at the top, as the block does, and give the macro's ports the
 budgets of ``constraints/mfit_func.sdc``: the vector link's inputs arrive
 405 ps after clk, the parameter link's outputs must leave 360 ps before the
 next edge, and the register port gets 2.0 ns each way on reg_clk. The
-budgets count from the mean clock arrival at the block's registers.
+budgets count from the mean clock arrival at the block's registers. In
+shift mode (``constraints/mfit_shift.sdc``) both clocks have a period of
+10 ns and every port gets 3.0 ns each way on the clock of its chain.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each one enters a two-flop
+synchronizer of its own domain, on assertion as well as on release, and the
+second flop drives the domain's synchronous reset. The reset therefore acts
+only while its clock runs, and you must hold it low for at least four
+cycles of its own clock:
+
+============ ========== ===================================== ============ =============
+Reset        Clock      Cycles needed                         Minimum      At the clock
+============ ========== ===================================== ============ =============
+rst_n        clk        2 synchronizer stages, 1 clear edge,  4 clk        3.6 ns at
+                        1 margin                                           900 ps
+reg_rst_n    reg_clk    the same                              4 reg_clk    20 ns at 5 ns
+============ ========== ===================================== ============ =============
+
+With a slower clock the minimum grows with its period, because it is counted
+in edges. When you assert both resets, each must meet its own minimum, in any
+order and with any overlap. vec_ready and par_valid fall two clk edges after
+rst_n falls, and reg_ack falls two reg_clk edges after reg_rst_n falls.
 
 Test
 ----
 
-In shift mode, tie scan_en high and run both clocks at up to 100 MHz.
-scan_in[i] feeds chain i and scan_out[i] ends it, with chain 15 on reg_clk.
-Each chain inverts between its scan flip-flops. Hold scan_en low in
-functional mode.
+The block has one test mode, scan shift, selected by scan_en. The scan
+flip-flops form 16 chains. Chain i runs from scan_in[i] to scan_out[i],
+chains 0 to 14 on clk and chain 15 on reg_clk. On the current layout the
+chains are:
+
+============ ========== ================== ==================================
+Chains       Clock      Flip-flops         Polarity at scan_out
+============ ========== ================== ==================================
+0, 2, 5, 7,  clk        1,127 each         inverted
+10, 12
+1, 3, 4, 6,  clk        1,128 each         as shifted in
+8, 9, 11,
+13, 14
+15           reg_clk    82                 as shifted in
+============ ========== ================== ==================================
+
+Each scan flip-flop stores its scan input inverted, so a flip-flop at an odd
+position in its chain holds the complement of the bit shifted in, and a chain
+of odd length inverts from scan_in to scan_out. The chain order, flip-flop by
+flip-flop, is written with each layout into the placement stage's chain
+record (``place/chains.txt`` in the build folder), and the lengths can change
+with a new layout. The eight flip-flops of the reset and handshake
+synchronizers are plain flip-flops outside every chain, and the SRAMs are on
+no chain and keep their contents.
+
+To enter shift mode:
+
+1. Stop clk and reg_clk low after the last functional edge.
+2. Raise scan_en. Both SDC files and both sets of timing models hold scan_en
+   by case analysis, so it is not timed against either clock and must only
+   change while both clocks are stopped.
+3. Run both clocks at up to 100 MHz (10 ns). The clock gates take scan_en on
+   their test enable, so every chain shifts on every edge.
+4. Drive each scan_in within 3.0 ns after the rising edge of its chain's
+   clock. Each scan_out settles at least 3.0 ns before the next rising edge
+   and holds past it, so you can sample it on that edge. These are the port
+   budgets of ``constraints/mfit_shift.sdc``, counted from the mean clock
+   arrival at the registers as in functional mode.
+5. Shift 1,128 clk edges to load or unload every core chain and 82 reg_clk
+   edges for chain 15. Extra edges only shift further.
+
+Hold rst_n and reg_rst_n low while you shift, as the scan shift simulation
+does. The synchronizers keep sampling them, and a reset held low keeps
+vec_ready, par_valid and reg_ack low, so no link transfer or register access
+can start while the chains hold arbitrary values.
+
+To leave shift mode:
+
+1. Stop both clocks low after the last shift edge.
+2. Lower scan_en.
+3. Run both clocks and keep rst_n and reg_rst_n low for at least the
+   minimums given under Resets, then release them. Shifting leaves arbitrary
+   values in every chained flip-flop, both halves of the register handshake
+   included, so both resets are needed before the first register access or
+   link transfer.
+
+scan_out[i] follows the last flip-flop of its chain in functional mode too,
+so ignore it there.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the finished macro into
-``build/mfit/views/`` after the GDS stage, and checks each one.
+``build/mfit/views/`` after the GDS stage, and checks each one. The text
+views are also committed in ``views/``, and sign-off holds them equal to the
+ones it rebuilds.
 
 =========================== =========================================================
 File                        Contents
@@ -57,11 +180,18 @@ File                        Contents
 ``mfit.lef``                abstract with 116 pins on M4 at the west edge, 196 on M5
                             at the north edge, VDD and VSS as M7 straps, and M1 to
                             M7 blocked over the whole die
+``mfit_pins.txt``           pin order, as described above
 ``mfit.v``                  final netlist without fill, taps or supply connections
-``mfit.sdc``                functional constraints after the clock tree, with the
+``mfit_func.sdc``           functional constraints after the clock tree, with the
                             port budgets resolved on the extracted tree
+``mfit_shift.sdc``          shift constraints, resolved the same way
 ``mfit_SS.spef`` (FF, TT)   parasitics of the routed wires
-``mfit_SS.lib`` (FF, TT)    timing model, one cell ``mfit``
+``mfit_func_SS.lib``        timing model of the functional mode, one cell ``mfit``
+(FF, TT)
+``mfit_shift_SS.lib``       timing model of the shift mode
+(FF, TT)
+``SHA256SUMS``              digests of the GDS, the netlist and the SPEF files,
+                            which are not committed
 =========================== =========================================================
 
 SS (0.63 V, 100 C) is the setup corner, FF (0.77 V, 0 C) the hold corner and
@@ -77,4 +207,7 @@ TT (0.70 V, 25 C) the power corner. Note these limits of the views:
   Treat clk and reg_clk as asynchronous at the top, as the block does.
 - The models are written without the SDC's driving cells, so that your own
   drivers apply.
-- Only the functional mode is written.
+- The shift models equal the functional ones within 0.34 ps, because the
+  arcs follow the netlist and the modes differ in scan_en alone. They keep
+  the arcs of the functional ports, which are met with ease at 10 ns.
+- The reserved outputs par_data[127:123] are tied low and have no arc.

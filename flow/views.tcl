@@ -16,6 +16,10 @@ name_port_nets
 # small.
 print_stage "abstract"
 write_abstract_lef -bloat_occupied_layers [view_file .lef]
+drop_generator_line [view_file .lef]
+
+print_stage "pin order"
+write_pin_order [view_file _pins.txt]
 
 print_stage "netlist without fill and taps"
 set physical [physical_masters]
@@ -32,13 +36,6 @@ foreach corner [lrange $view_corners 1 end] {
     file copy -force $first_spef [view_file _$corner.spef]
 }
 
-# Resolve the port budgets on the extracted clock tree, as sign-off does
-print_stage "constraints"
-read_built_constraints
-write_sdc [view_file .sdc]
-puts [format "setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
-    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-
 # Copy through channels, since file copy would copy a link as a link
 print_stage "layout"
 set gds_in [open [file join $source_dir $design.gds] rb]
@@ -50,8 +47,8 @@ close $gds_out
 print_stage "check the views"
 check_present [view_file .gds]
 check_lef [view_file .lef]
+check_pin_order [view_file _pins.txt] [view_file .lef]
 check_netlist [view_file .v]
-check_sdc [view_file .sdc]
 foreach corner $view_corners {
     check_spef [view_file _$corner.spef]
 }
