@@ -157,7 +157,7 @@ Layer Use           Width (um)  Pitch (um)   Offset (um) Spacing (um)
 ===== ============= =========== ============ =========== ============
 M1    rails         0.018       row          on the rows
 M2    rails         0.018       row          on the rows
-M5    straps        0.120       5.4          0.300       0.072
+M5    straps        0.120       5.4          0.348       0.072
 M6    straps        0.288       5.4          0.513       0.096
 M7    straps, pins  0.544       10.8         2.700       5.4 centres
 ===== ============= =========== ============ =========== ============
@@ -173,10 +173,14 @@ straps of the ISP are taken to cross them: VDD at y = 10 + 20 k um and VSS
 at y = 20 + 20 k um. ``scripts/power_sources.py`` writes these points into
 the sign-off configuration from the final DEF.
 
-Two M5 VSS straps (x = 17.7 and 44.5 um) overlap the east ends of the M4
-supply stripes of ring banks 0 and 1 by 16 nm, too little for a via, so the
-stage warns (PDN-0110) for those 220 crossings. The other M5 straps over each
-bank still join its M4 stripes. The vias from M6
+The M5 offset keeps the straps clear of the east ends of the SRAMs' M4
+supply stripes. At 0.300 um a VDD strap at x = 17.71 um and a VSS strap at
+x = 44.52 um overlapped the stripe ends of the west ring banks by 40 and
+16 nm, too little for a via, and 220 crossings had none. One M5 track
+further east both straps clear the stripes, and every strap over an SRAM
+covers its stripes across its full width. The floorplan check fails on a
+strap that overlaps a stripe by less than its width and on a full crossing
+without a via (4,064 crossings, all joined). The vias from M6
 to M7 are drawn with a cut pitch of 0.078 um, because the default array puts
 the cuts closer than the 0.045 um spacing that the DRC deck requires.
 
@@ -213,7 +217,7 @@ SI, so the chain inverts at every flip-flop.
 ======= ======= ===============
 Chains  Clock   Length
 ======= ======= ===============
-0 to 14 clk     1,113 or 1,114
+0 to 14 clk     1,127 or 1,128
 15      reg_clk 82
 ======= ======= ===============
 
