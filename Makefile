@@ -19,7 +19,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: all cases test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
         power-windows clock-report images layout-images views update-views signoff project-checks ci ci-steps tool-commands \
-        power-breakdown isolation
+        power-breakdown isolation unit
 
 all: place
 
@@ -144,6 +144,17 @@ xcheck:
 random-start:
 	tools/random_start_sim.sh
 
+# Unit benches of the lane, solver, sequencer, solve latency, register block
+# and interpolator
+UNITS = lane solver sequencer latency store
+unit:
+	@failed=""; \
+	for unit in $(UNITS); do \
+	    echo "=== $$unit"; \
+	    sh tests/unit/$$unit/run.sh || failed="$$failed $$unit"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit benches failed:$$failed"; exit 1; fi
+
 # Targets that the sign-off command does not measure, on the final layout
 scan-shift: final
 	scripts/scan_shift.sh $(BUILD)/final/mfit.v $(BUILD)/place/chains.txt final
@@ -194,7 +205,7 @@ signoff: views
 	exit $$status
 
 # Continuous integration
-CI_STEPS = test random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence
+CI_STEPS = test unit random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence
 
 ci:
 	.ci/run
