@@ -19,7 +19,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: all cases test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
         power-windows clock-report images layout-images views update-views signoff project-checks ci ci-steps tool-commands \
-        power-breakdown isolation unit
+        worst-paths power-breakdown isolation unit
 
 all: place
 
@@ -183,6 +183,12 @@ isolation: final
 
 clock-report: final
 	$(PNR) scripts/clock_report.tcl
+
+# Worst path of each timing group, timed again from a sign-off run's files
+SIGNOFF_OUT ?= build/signoff/mfit
+PATHS_DIR ?= build/paths
+worst-paths:
+	python3 scripts/worst_paths.py --run $(SIGNOFF_OUT) --out $(PATHS_DIR) --record runs/08-worst-paths.rst
 
 PROJECT_CHECKS = check-floorplan check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
                  check-gating power-windows isolation clock-report
