@@ -61,8 +61,10 @@ def main():
     if missing:
         sys.exit(f"cells without a layout: {', '.join(missing[:20])}")
 
-    # Write the layout and report its size
-    layout.write(gds_file)
+    # Write the layout without timestamps, so that two builds give the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_file, options)
     box = top.dbbox()
     print(f"wrote {gds_file}: {box.width():.3f} x {box.height():.3f} um, "
           f"{layout.cells()} cells, in {time.time() - start:.0f} s")
