@@ -54,12 +54,12 @@ two add up against the limit of 3% of the supply:
 Net    Block drop (sign-off)       Left for your grid at the       Share of
                                    feed points                     the limit
 ====== =========================== =============================== ==========
-VDD    1.09% (7.6 mV)              1.91% (13.4 mV)                 64%
-VSS    0.97% (6.8 mV)              2.03% (14.2 mV)                 68%
+VDD    1.00% (7.0 mV)              2.00% (14.0 mV)                 67%
+VSS    1.06% (7.4 mV)              1.94% (13.6 mV)                 65%
 ====== =========================== =============================== ==========
 
-These figures come from the current layout, and the run record of the
-closing layout gives the final ones. Your grid may drop no more than the
+These figures come from the sign-off run of the release layout (run 7).
+Your grid may drop no more than the
 figure above at any feed point. A top grid sparser than the assumed one
 feeds fewer points, so the block then drops more than it does here, and you
 must then analyse the two levels together.
@@ -67,7 +67,27 @@ must then analyse the two levels together.
 Power
 -----
 
-Power figures are given in the run record of the closing layout.
+The specification's workload has three windows: full load (the sustained
+workload), idle (the block waiting with its clocks running) and a one-pass
+preview frame. At TT (0.70 V, 25 C) the block draws:
+
+========= ==================== ==================== ====================
+Window    Standard cells       Ten SRAMs            Sum
+          (measured)           (estimate)           (estimate)
+========= ==================== ==================== ====================
+full      40.65 mW             31.24 mW             71.89 mW
+idle      3.36 mW              31.18 mW             34.54 mW
+preview   10.99 mW             31.20 mW             42.19 mW
+========= ==================== ==================== ====================
+
+The standard-cell figures come from a gate-level simulation of the final
+netlist with extracted parasitics, without glitch power, and their ratios
+(idle 8.26% and preview 27.03% of full load) are the ones that the
+specification limits. The SRAM figures are estimates from the macros'
+typical-only abstracts, which charge every clock edge whether the macro is
+enabled or not. Because the SRAM clocks are not gated, the estimate is
+nearly the same in every window. Plan the supply for the full-load sum, and
+take the SRAM part as the abstracts' figure, not as a measurement.
 
 Clocks and constraints
 ----------------------
@@ -77,9 +97,13 @@ as unrelated at the top, as the block does, and give the macro's ports the
 budgets of ``constraints/mfit_func.sdc``: the vector link's inputs arrive
 405 ps after clk, the parameter link's outputs must leave 360 ps before the
 next edge, and the register port gets 2.0 ns each way on reg_clk. The
-budgets count from the mean clock arrival at the block's registers. In
-shift mode (``constraints/mfit_shift.sdc``) both clocks have a period of
-10 ns and every port gets 3.0 ns each way on the clock of its chain.
+budgets count from the mean clock arrival at the block's registers. The
+block's clock tree delays clk by 263 to 291 ps at SS (275 ps on average)
+and by 171 to 196 ps at FF from the port to the registers, and reg_clk by
+136 to 149 ps at SS. Balance the top's tree for these insertion delays,
+which the timing models also carry (``max_clock_tree_path``). In shift
+mode (``constraints/mfit_shift.sdc``) both clocks have a period of 10 ns and
+every port gets 3.0 ns each way on the clock of its chain.
 
 Resets
 ------

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 and 6) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -17,9 +17,17 @@ Run Record                  Commit         Stage  Cells WNS ps TNS ps      Hold 
 4   ci-placement            35fb419        place  86816 +7.2   0           n/a     0     n/a      23,082
 5   first-route             earlier RTL    final  98764 +26.0  0           +7.7    0     0        23,719
 6   full-flow               d668dbe        gds    98358 +19.7  0           +9.1    0     0        23,721
+7   closure                 329b3d6        gds    98030 +17.6  0           +3.5    0     0        23,730
+8   worst-paths             329b3d6        n/a    n/a   +17.6  0           +3.5    n/a   n/a      n/a
+9   power                   329b3d6        n/a    n/a   n/a    n/a         n/a     n/a   n/a      n/a
 === ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
 wires by fan-out and before any buffering or repair. Runs marked "earlier
 RTL" used the RTL of the working tree before the solver's last changes
 (commit 35fb419), whose netlist had 16,798 registers against 17,004 now.
+
+Runs 8 and 9 read the layout of run 7 and change nothing in it: run 8 times
+the worst path of every group again from sign-off's files, and run 9
+measures the power windows and the operand isolation (its earlier part ran
+on the layout of commit 22e4b27, and its last section on that of run 7).
