@@ -16,9 +16,9 @@ No.   Failing case                                                 Severity Fix 
 R1    The warper holds par_ready high. A registered copy of        high     par_ready drives the output register's load enable and the   every run (exact beat
       par_ready lets beat k stay on the port one more cycle, so             FIFO pop directly. About 480 ps remain inside after the      compare), ``stalls``
       it is taken twice.                                                    360 ps budget.
-R2    Two lanes, 120 columns, four passes. With one solver        high     One problem context for each row in flight, sharing two FMA  ``geometry`` (120-column
+R2    Two lanes, 120 columns, four passes. With one solver         high     One problem context for each row in flight, sharing two FMA  ``geometry`` (120-column
       context the other row's solve waits, and latency reaches              pipelines. Three rows in flight at three lanes.              frame, param_latency),
-      540 cycles. At three lanes the row period is 1,440 cycles                                                                         lane scaling script
+      540 cycles. At three lanes the row period is 1,440 cycles                                                                          lane scaling script
       against 1,200.
 R3    The band below the ring was 42 um tall and too small for     high     Three columns, the lanes and accumulator side by side over   first placement, density
       the lanes, accumulator and solver, and each lane's product            the full height, region table redone from the first          by region in the run

@@ -9,7 +9,7 @@ area. Each run's record is the file of its number and name in this folder.
 
 === ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
 Run Record                  Commit         Stage  Cells WNS ps TNS ps      Hold ps Over- DRC      Area um2
-                                                                                  flow
+                                                                                   flow
 === ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
 1   first-synthesis         earlier RTL    synth  89158 -191   -72,623     n/a     n/a   n/a      21,289
 2   first-placement         earlier RTL    place  87528 -37.6  -463        n/a     0     n/a      n/a
