@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8 and 10) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -20,6 +20,7 @@ Run Record                  Commit         Stage  Cells WNS ps TNS ps      Hold 
 7   closure                 329b3d6        gds    98030 +17.6  0           +3.5    0     0        23,730
 8   worst-paths             329b3d6        n/a    n/a   +17.6  0           +3.5    n/a   n/a      n/a
 9   power                   329b3d6        n/a    n/a   n/a    n/a         n/a     n/a   n/a      n/a
+10  release                 4a3da4c        gds    98030 +17.6  0           +3.5    0     0        23,730
 === ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
