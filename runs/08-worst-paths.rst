@@ -70,7 +70,7 @@ Results
 
 .. Tables from make worst-paths, begin
 
-Figures from the sign-off run in ``/var/cache/mfit-rec2/repo/build/signoff/record`` (commit 329b3d6).
+Figures from the sign-off run in ``build/signoff/record`` (commit 329b3d6).
 
 ========================================= ============== ======== ======= ======= =======
 Group                                     Check          Slack ps Data ps Skew ps CRPR ps

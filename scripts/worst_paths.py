@@ -410,9 +410,19 @@ def rst_table(header, rows):
     return lines
 
 
+def checkout_path(path):
+    """Path of a run folder relative to the checkout that holds it."""
+    top = path
+    while top != os.path.dirname(top) and not os.path.exists(os.path.join(top, ".git")):
+        top = os.path.dirname(top)
+    if top == os.path.dirname(top):
+        return os.path.relpath(path, ROOT)
+    return os.path.relpath(path, top)
+
+
 def record_tables(run, commit, changed, results, gates):
     source = "commit %s" % commit + (" with %d changed files" % changed if changed else "")
-    lines = [RECORD_BEGIN, "", "Figures from the sign-off run in ``%s`` (%s)." % (run, source), ""]
+    lines = [RECORD_BEGIN, "", "Figures from the sign-off run in ``%s`` (%s)." % (checkout_path(run), source), ""]
     rows = []
     for group in GROUPS:
         row, path = results[group.key]
