@@ -32,14 +32,18 @@ cases: $(BUILD)/mfit_cases
 	mkdir -p $(CASES)
 	$(BUILD)/mfit_cases $(CASES)
 
-# Generate twice into the build folder and compare with the committed cases
+# Generate twice into the build folder and compare with the committed cases.
+# Only the files that this model writes are compared, because the folder also
+# holds the cases of the release 1.1 patch.
 check-cases: $(BUILD)/mfit_cases
 	rm -rf $(BUILD)/cases_a $(BUILD)/cases_b
 	mkdir -p $(BUILD)/cases_a $(BUILD)/cases_b
 	$(BUILD)/mfit_cases $(BUILD)/cases_a > /dev/null
 	$(BUILD)/mfit_cases $(BUILD)/cases_b > /dev/null
 	diff -r $(BUILD)/cases_a $(BUILD)/cases_b
-	diff -r $(BUILD)/cases_a $(CASES)
+	@for file in $(BUILD)/cases_a/*; do \
+	    cmp $$file $(CASES)/$$(basename $$file) || exit 1; \
+	done
 	@echo "cases reproducible and up to date"
 
 check: test check-cases
