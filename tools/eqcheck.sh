@@ -22,8 +22,11 @@ for tool in gatesyn eqcheck python3; do
 done
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 [ -d "$stages" ] || fail "synthesis stages $stages not found"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-    fail "no RTL list in design.json"
+# The RTL files of a design record, design.json unless DESIGN_RECORD names
+# another (a patched copy's), each counted from the record's folder
+record=${DESIGN_RECORD:-design.json}
+rtl=$(python3 -c 'import json, os, sys; top = os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(top, f) for f in json.load(open(sys.argv[1]))["files"]))' "$record") ||
+    fail "no RTL list in $record"
 for file in $rtl; do
     [ -f "$file" ] || fail "$file not found"
 done
