@@ -87,38 +87,39 @@ No.   Failing case                                                 Severity Fix 
 ===== ============================================================ ======== ============================================================ ==========================
 E1    No prior, one full row of strong tiles with dx = 1000 and    medium   The rule that every later pass is degenerate now holds only  ``singular``
       six weak tiles at columns 0 to 2. Pass 1 fails the bound              with a prior or from pass 2 on. After a degenerate pass 1
-      (kappa 17,470), pass 2 weights against zeros, keeps only              without a prior, pass 2 can solve, and the flag follows
-      the weak tiles and solves, so the row retires with the                pass P alone.
-      flag clear, against the plan's claim.
+      (kappa 17,470), pass 2 weights against zeros, keeps only the          without a prior, pass 2 can solve, and the flag follows pass
+      weak tiles and solves, so the row retires with the flag               P alone.
+      clear, against the plan's claim.
 E2    Two passes. Strong tiles at columns 254 and 255 and weak     medium   The two properties are stated for each solve on the matrix   ``singular``
-      outliers elsewhere (lambda 0.0052 for pass 1). Pass 2 keeps           of its own pass, and the specification says that a row
-      only the two columns (lambda 1.9e-6) and fails the bound,             whose weighted window narrows can now fall back where 1.0
-      so the row falls back where 1.0 returned the strip's                  returned that pass's solve.
-      motion.
+      outliers elsewhere (lambda 0.0052 for pass 1). Pass 2 keeps           of its own pass, and the specification says that a row whose
+      only the two columns (lambda 1.9e-6) and fails the bound, so          weighted window narrows can now fall back where 1.0 returned
+      the row falls back where 1.0 returned the strip's motion.             that pass's solve.
 E3    Column 127 only, two-row edge window. The 1.0 model solves   medium   Step 3 and the section on degenerate windows are scoped to   both sign-off
-      it and the new text makes it degenerate, while the plan               release 1.1, release 1.0's rule is stated, the model rule    configurations
-      says that the model is right and that a later RTL change              applies to each release's own model, and the RTL freeze
-      is rebuilt through the whole flow.                                    section names the ECO as the exception.
-E4    The ECO plan named none of the project's checks on the ECO   medium   The Release 1.1 section lists the configuration and every   ``make signoff``
-      layout, nor the sign-off configuration's synthesized                  project check on the ECO layout, scan shift through all 16   (project checks on the
-      netlist, modes and exceptions. Chains that gain scan flops            chains included.                                             ECO layout)
+      it and the new text makes it degenerate, while the plan says          release 1.1, release 1.0's rule is stated, the model rule    configurations
+      that the model is right and that a later RTL change is                applies to each release's own model, and the RTL freeze
+      rebuilt through the whole flow.                                       section names the ECO as the exception.
+E4    The ECO plan named none of the project's checks on the ECO   medium   The Release 1.1 section lists the configuration and every    `make signoff`` (project
+      layout, nor the sign-off configuration's synthesized                  ` project check on the ECO layout, scan shift through all 16 checks on the ECO layout)
+      netlist, modes and exceptions. Chains that gain scan flops            chains included.
       may change polarity.
-E5    The scan_in[14] hold repair, the re-stitched scan inputs     medium   The frozen table lists each exception with its reason: the   ECO sign-off, frozen
-      and the fill are work outside the solver that the frozen              fill is removed and placed again, delay cells at the scan    check
-      table did not allow for. With the fill in place and every             input are new cells, and re-stitching changes connections,
-      1.0 cell locked, no site is free for a new cell.                      which the table does not hold.
-E6    The goals bounded moves outside the solver only, although    low      The goals allow no 1.0 cell to move.                         ECO sign-off, goals
-      the place stage locks every 1.0 cell.
-E7    The written steps give 134 operations for 1.0 and 84 for     low      The latency paragraph counts the generated program (128 and  latency unit bench,
-      step 3, and a chain of 58 operations, which does not give             90 operations, the halving and first square folded into the  bench ``param_latency``
-      269 cycles. The plan compared with the 384-cycle pass                 read stage), with its scheduled cycles at one, two and three
-      alone.                                                                problems and the measured latency.
+E5    The scan_in[14] hold repair, the re-stitched scan inputs and medium   The fill is removed before the patch and placed again. The   ECO sign-off, frozen check
+      the fill are work outside the solver that the frozen table            frozen table lists the new clock-tree cells with a reason,   and goals
+      did not allow for. With the fill in place and every 1.0 cell          delay cells at the scan input are new cells, and re-
+      locked, no site is free for a new cell.                               stitching changes connections, which the table does not
+                                                                            hold.
+E6    The goals bounded moves outside the solver only, although    low      The goals bound every moved 1.0 cell (1,500). Placement is   ECO sign-off, goals
+      the place stage locks every 1.0 cell.                                 not frozen, because the setup repair of the copied cones
+                                                                            resizes 1.0 cells, and the plan says so.
+E7    The written steps give 134 operations for 1.0 and 84 for     low      The latency paragraph counts the generated program (128 and  latency unit bench, bench
+      step 3, and a chain of 58 operations, which does not give             90 operations, the halving and first square folded into the  ``param_latency``
+      269 cycles. The plan compared with the 384-cycle pass alone.          read stage), with its scheduled cycles at one, two and three
+                                                                            problems and the measured latency.
 E8    96 columns at two lanes: a pair of passes goes from 420 to   low      The throughput paragraph says below how many columns the     ``geometry``
-      500 cycles, because the solve and not the pass sets the               lanes wait, for both releases.
-      rate below about 149 columns.
+      500 cycles, because the solve and not the pass sets the rate          lanes wait, for both releases.
+      below about 149 columns.
 E9    Two adjacent columns stay above 7.0e-5 up to c = 41, the     low      Figures corrected.                                           none
-      last 12 columns give 9.57e-5, and the largest rsqrt error
-      is 5.18 u.
+      last 12 columns give 9.57e-5, and the largest rsqrt error is
+      5.18 u.
 E10   The proof called g exact, although it carries up to 5 - i    low      The wording says which roundings the 25 u covers, and that   none
       roundings, and left out flushed subnormals and a zero                 the pivot test makes every diagonal entry positive.
       diagonal.

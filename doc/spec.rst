@@ -266,25 +266,25 @@ pass-1 set with the flag set.
 The threshold follows from these error bounds, each in units of u:
 
 - Each converted sum carries a relative error of at most 1. Because M is
-  positive semi-definite, |M[m][n]| <= sqrt(M[m][m] * M[n][n]).
+  positive semi-definite, abs(M[m][n]) <= sqrt(M[m][m] * M[n][n]).
 - The seed table and the two Newton steps give r^2 * d = 1 + e with
-  |e| <= 5.2. This was found by running rsqrt on every fraction of both
+  abs(e) <= 5.2. This was found by running rsqrt on every fraction of both
   exponent parities (the result scales exactly with the exponent), where
-  the largest |e| was 5.19.
+  the largest abs(e) was 5.18.
 - Take L[i][i] = 1 / r[i]. Each L[i][k] comes from at most four fma steps
   and one multiply, and each d from at most five fma steps, so L * L^T =
-  M + E with |E[i][k]| <= 10.3 * sum over m of |L[i][m] * L[k][m]|.
+  M + E with abs(E[i][k]) <= 10.3 * sum over m of abs(L[i][m] * L[k][m]).
 - Step 3b is the forward substitution of L * x = e_i with x[i] = r[i],
   scaled by 1 / r[i]. Its x solves (L + F) x = e_i exactly, with
-  |F| <= 5.0 * |L|. Without the roundings of the sum, the g of step 3b
+  abs(F) <= 5.0 * abs(L). Without the roundings of the sum, the g of step 3b
   would be ((L + F) (L + F)^T)^-1 [i][i] / r[i]^2, and f * g would be
   (L * L^T)[i][i] * ((L + F) (L + F)^T)^-1 [i][i]. The roundings of f, g
   and their product add at most 14 to the error of kappa.
 
 Together, the kappa[i] of step 3 equals D[i] * Mp^-1 [i][i] * (1 + t) with
-|t| <= 25 u, where Mp = (L + F) (L + F)^T = M + E' (F depends on i) and
-|E'[j][k]| <= 21.5 u * sqrt(D[j] D[k]). In scaled form Ms' = Ms + E'' with
-|E''[j][k]| <= 21.5 u, so |z^T E'' z| <= 6 * 21.5 u = 129 u for every unit
+abs(t) <= 25 u, where Mp = (L + F) (L + F)^T = M + E' (F depends on i) and
+abs(E'[j][k]) <= 21.5 u * sqrt(D[j] D[k]). In scaled form Ms' = Ms + E'' with
+abs(E''[j][k]) <= 21.5 u, so abs(z^T E'' z) <= 6 * 21.5 u = 129 u for every unit
 vector z. Each D[i] is positive once the pivots pass, and L + F has a
 positive diagonal, so Ms' is positive definite. A flushed subnormal changes
 a term of f or g by less than 2^-126 and is left out.
@@ -525,7 +525,10 @@ gains the step-3 operations and a check flag, and the read stage gains the
 constant 1.0 and the bound check. Nothing else in the design changes.
 
 The ECO reads the finished 1.0 database (after fill) and runs these stages,
-each from the database of the one before:
+each from the database of the one before. Every sink inside the two solver
+contexts takes the new cone, because the program, the scoreboard and the read
+stage all change. Elsewhere a sink keeps its 1.0 cone when a proof shows the
+two cones equal.
 
 ======================== ========================================================
 Stage                    Work
@@ -565,16 +568,16 @@ pins          none
 pin order     none
 outline       none
 clock tree    the new clock gates and flip-flops of the solver, which are
-              new sinks
-placement     cells of the solver, whose cones are replaced, 1.0 repair
-              buffers on the replaced nets, and the fill, which is removed
-              and placed again
+              new sinks, and the clock buffers that feed the four new
+              clock gates from the existing leaf nets
 ============= ============================================================
 
-Re-stitching the chains changes connections of 1.0 scan flip-flops, which
-the table does not hold. Its goals bound the size of the change: at most
-10,000 cells added, 8,000 removed, no 1.0 cell moved and at most 15,000 nets
-rerouted.
+Placement is not frozen. The copied cones start about 250 ps short of
+setup, and their repair resizes 1.0 cells on the paths into them, some of
+which legalizing then moves by a few sites. Re-stitching the chains changes
+connections of 1.0 scan flip-flops, which the table does not hold either.
+The goals bound the size of the change instead: at most 10,000 cells added,
+8,000 removed, 1,500 of the 1.0 cells moved and 15,000 nets rerouted.
 
 The project's own checks run on the ECO layout as on 1.0: SLVT share, both
 power ratios, gated-flop share (the new words are behind gates), operand
