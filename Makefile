@@ -356,11 +356,13 @@ ECO_TEST_CHECKS = lock,design,bench
 test-eco: eco-src
 	$(SIGNOFF) run signoff/mfit_eco.toml --only $(ECO_TEST_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/test_eco
 
+# The benches run from the copy's real path, because the model's Makefile
+# counts its build folder from its own real path.
 unit-eco: eco-src
 	@failed=""; \
 	for unit in $(UNITS); do \
 	    echo "=== $$unit (patched copy)"; \
-	    sh $(ECO_SRC)/tests/unit/$$unit/run.sh || failed="$$failed $$unit"; \
+	    sh $(realpath $(ECO_SRC))/tests/unit/$$unit/run.sh || failed="$$failed $$unit"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "unit benches of the patched copy failed:$$failed"; exit 1; fi
 
