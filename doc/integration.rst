@@ -4,7 +4,35 @@ MFIT integration notes
 ``mfit`` is delivered as one hard macro for the ISP's data channel. This
 note is for you if you place it, supply it, time it at the top or test it.
 Ports, registers and resets are in the *MFIT interface*, and the floorplan
-is in *MFIT floorplan*.
+is in *MFIT floorplan*. Where the two releases differ, a section gives
+both.
+
+Moving from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 is an ECO on the 1.0 layout that changes only the solver's
+degenerate test. The outline, the pins, their order and positions, the
+supply straps and the abstract are the same, and ``views/mfit.lef`` and
+``views/mfit_pins.txt`` equal the 1.0 files byte for byte, so your
+floorplan, pin assignment and power grid stand. You must take again:
+
+============================= ==============================================
+View                          Why it changed
+============================= ==============================================
+GDS                           about 6,300 cells added and 4,000 removed in
+                              the solver, and the fill placed again
+netlist and SPEF              the new logic and its wires
+``mfit_func.sdc``,            port budgets resolved on the ECO's clock tree
+``mfit_shift.sdc``            (another reference register)
+timing models (both modes,    arcs and clock insertion of the ECO layout
+SS, FF, TT)
+scan chains                   chains 5 and 7 hold 1,201 and 1,191 flip-flops
+============================= ==============================================
+
+Redo the top's timing, its flat timing across the macro, your scan patterns
+and the merge of the macro's GDS. A row whose window is singular now ends
+with its fallback flag set, and the solve takes up to 344 cycles instead of
+276, which the warper does not see at 256 columns.
 
 Outline and pins
 ----------------
@@ -58,7 +86,10 @@ VDD    1.00% (7.0 mV)              2.00% (14.0 mV)                 67%
 VSS    1.06% (7.4 mV)              1.94% (13.6 mV)                 65%
 ====== =========================== =============================== ==========
 
-These figures come from the sign-off run of the release layout (run 7).
+These figures come from the sign-off run of the release 1.0 layout (run 7).
+The IR check of release 1.1 had not run when this note was written. Its grid
+and supply pins are those of 1.0, and its standard cells draw 2.5% more at
+full load.
 Your grid may drop no more than the
 figure above at any feed point. A top grid sparser than the assumed one
 feeds fewer points, so the block then drops more than it does here, and you
@@ -71,19 +102,19 @@ The specification's workload has three windows: full load (the sustained
 workload), idle (the block waiting with its clocks running) and a one-pass
 preview frame. At TT (0.70 V, 25 C) the block draws:
 
-========= ==================== ==================== ====================
-Window    Standard cells       Ten SRAMs            Sum
-          (measured)           (estimate)           (estimate)
-========= ==================== ==================== ====================
-full      40.65 mW             31.24 mW             71.89 mW
-idle      3.36 mW              31.18 mW             34.54 mW
-preview   10.99 mW             31.20 mW             42.19 mW
-========= ==================== ==================== ====================
+========= ================ ================ ================ ================
+Window    Standard cells,  Standard cells,  Ten SRAMs        Sum, 1.1
+          1.0 (measured)   1.1 (measured)   (estimate)       (estimate)
+========= ================ ================ ================ ================
+full      40.65 mW         41.66 mW         31.24 mW         72.90 mW
+idle      3.36 mW          3.44 mW          31.18 mW         34.62 mW
+preview   10.99 mW         11.38 mW         31.20 mW         42.58 mW
+========= ================ ================ ================ ================
 
 The standard-cell figures come from a gate-level simulation of the final
 netlist with extracted parasitics, without glitch power, and their ratios
-(idle 8.26% and preview 27.03% of full load) are the ones that the
-specification limits. The SRAM figures are estimates from the macros'
+(idle 8.26% and preview 27.03% of full load in 1.0, 8.26% and 27.31% in
+1.1) are the ones that the specification limits. The SRAM figures are estimates from the macros'
 typical-only abstracts, which charge every clock edge whether the macro is
 enabled or not. Because the SRAM clocks are not gated, the estimate is
 nearly the same in every window. Plan the supply for the full-load sum, and
@@ -101,7 +132,9 @@ budgets count from the mean clock arrival at the block's registers. The
 block's clock tree delays clk by 263 to 291 ps at SS (275 ps on average)
 and by 171 to 196 ps at FF from the port to the registers, and reg_clk by
 136 to 149 ps at SS. Balance the top's tree for these insertion delays,
-which the timing models also carry (``max_clock_tree_path``). In shift
+which the timing models also carry (``max_clock_tree_path``). In release 1.1
+the 128 flip-flops of the solver's new bank words see clk up to 348 ps at SS
+(232 ps at FF), behind the clock buffers of their new gates. In shift
 mode (``constraints/mfit_shift.sdc``) both clocks have a period of 10 ns and
 every port gets 3.0 ns each way on the clock of its chain.
 
@@ -138,8 +171,10 @@ chains are:
 ============ ========== ================== ==================================
 Chains       Clock      Flip-flops         Polarity at scan_out
 ============ ========== ================== ==================================
-0, 2, 5, 7,  clk        1,127 each         inverted
-10, 12
+0, 2, 10,    clk        1,127 each         inverted
+12
+5            clk        1,201              inverted
+7            clk        1,191              inverted
 1, 3, 4, 6,  clk        1,128 each         as shifted in
 8, 9, 11,
 13, 14
@@ -168,8 +203,9 @@ To enter shift mode:
    and holds past it, so you can sample it on that edge. These are the port
    budgets of ``constraints/mfit_shift.sdc``, counted from the mean clock
    arrival at the registers as in functional mode.
-5. Shift 1,128 clk edges to load or unload every core chain and 82 reg_clk
-   edges for chain 15. Extra edges only shift further.
+5. Shift 1,201 clk edges to load or unload every core chain (1,128 in
+   release 1.0) and 82 reg_clk edges for chain 15. Extra edges only shift
+   further.
 
 Hold rst_n and reg_rst_n low while you shift, as the scan shift simulation
 does. The synchronizers keep sampling them, and a reset held low keeps

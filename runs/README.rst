@@ -3,25 +3,26 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8 and 10) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8, 10 and 11) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
-=== ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
-Run Record                  Commit         Stage  Cells WNS ps TNS ps      Hold ps Over- DRC      Area um2
-                                                                                   flow
-=== ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
-1   first-synthesis         earlier RTL    synth  89158 -191   -72,623     n/a     n/a   n/a      21,289
-2   first-placement         earlier RTL    place  87528 -37.6  -463        n/a     0     n/a      n/a
-3   placement-repair        earlier RTL    place  89158 +9.2   0           n/a     0     n/a      23,082
-4   ci-placement            35fb419        place  86816 +7.2   0           n/a     0     n/a      23,082
-5   first-route             earlier RTL    final  98764 +26.0  0           +7.7    0     0        23,719
-6   full-flow               d668dbe        gds    98358 +19.7  0           +9.1    0     0        23,721
-7   closure                 329b3d6        gds    98030 +17.6  0           +3.5    0     0        23,730
-8   worst-paths             329b3d6        n/a    n/a   +17.6  0           +3.5    n/a   n/a      n/a
-9   power                   329b3d6        n/a    n/a   n/a    n/a         n/a     n/a   n/a      n/a
-10  release                 4a3da4c        gds    98030 +17.6  0           +3.5    0     0        23,730
-=== ======================= ============== ====== ===== ====== =========== ======= ===== ======== ===========
+=== ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
+Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold ps Over- DRC      Area um2
+                                                                                    flow
+=== ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
+1   first-synthesis         earlier RTL    synth  89158  -191   -72,623     n/a     n/a   n/a      21,289
+2   first-placement         earlier RTL    place  87528  -37.6  -463        n/a     0     n/a      n/a
+3   placement-repair        earlier RTL    place  89158  +9.2   0           n/a     0     n/a      23,082
+4   ci-placement            35fb419        place  86816  +7.2   0           n/a     0     n/a      23,082
+5   first-route             earlier RTL    final  98764  +26.0  0           +7.7    0     0        23,719
+6   full-flow               d668dbe        gds    98358  +19.7  0           +9.1    0     0        23,721
+7   closure                 329b3d6        gds    98030  +17.6  0           +3.5    0     0        23,730
+8   worst-paths             329b3d6        n/a    n/a    +17.6  0           +3.5    n/a   n/a      n/a
+9   power                   329b3d6        n/a    n/a    n/a    n/a         n/a     n/a   n/a      n/a
+10  release                 4a3da4c        gds    98030  +17.6  0           +3.5    0     0        23,730
+11  eco                     8b4c1c0        gds    100398 +17.7  0           +8.1    2     0        24,010
+=== ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
 wires by fan-out and before any buffering or repair. Runs marked "earlier
