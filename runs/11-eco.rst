@@ -172,11 +172,12 @@ ended by then all passed:
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
    PASS  macros       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
    N/A   antenna      the kit has no antenna rules
 
 An earlier run with ``--only coverage,mutants`` on the same patched RTL
-passed both checks. Gate-level simulation, equiv, rtl, routing, power, ir,
-drc, goals and record had not ended, so the figures of
+passed both checks. Gate-level simulation, rtl, routing, power, ir, drc,
+goals and record had not ended, so the figures of
 ``runs/signoff.csv`` are still those of release 1.0 alone.
 
 The worst paths, read from the run's timing tables:
