@@ -188,8 +188,9 @@ clock-report: final
 # Worst path of each timing group, timed again from a sign-off run's files
 SIGNOFF_OUT ?= build/signoff/mfit
 PATHS_DIR ?= build/paths
+PATHS_RECORD ?= runs/08-worst-paths.rst
 worst-paths:
-	python3 scripts/worst_paths.py --run $(SIGNOFF_OUT) --out $(PATHS_DIR) --record runs/08-worst-paths.rst
+	python3 scripts/worst_paths.py --run $(SIGNOFF_OUT) --out $(PATHS_DIR) --record $(PATHS_RECORD)
 
 PROJECT_CHECKS = check-floorplan check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
                  check-gating power-windows isolation clock-report
