@@ -33,6 +33,10 @@ File              SHA-256                                                       
 ``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/``
 ================= ==================================================================== ==========
 
+The working tree that the whole sign-off run of run 11 read and a clean
+checkout of commit 7cea551 (the same layout inputs) built these digests
+and the committed text views byte for byte.
+
 Known limits of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

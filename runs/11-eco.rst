@@ -148,37 +148,84 @@ and the spread of register arrivals at SS grew from 27 to 84 ps.
 Sign-off
 --------
 
-A whole run of ``signoff run signoff/mfit_eco.toml --record -j 8`` on this
-layout was still running when this record was written. The checks that had
-ended by then all passed:
+After the run that ran out of memory (below), a whole run of ``signoff run
+signoff/mfit_eco.toml --record -j 8`` on this layout was stopped after 51
+minutes, with 25 checks passed and none failed. A third whole run with
+``--record -j 8`` on the same layout (the working tree of commit 7cea551,
+its ECO views equal to those that a clean checkout built) ended in 57
+minutes in SIGNOFF PASS and wrote the ``mfit_eco`` rows of
+``runs/signoff.csv``:
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed
-   PASS  rebuilt      10 of 10 items passed
-   PASS  size         2 of 2 items passed
-   PASS  design       14 of 14 items passed
-   PASS  bench        15 of 15 items passed
-   PASS  placement    4 of 4 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  crossings    7 of 7 items passed
-   PASS  frozen       5 of 5 items passed
-           note: clock_tree: frozen.except allows 162 changes
-   PASS  lvs          7 of 7 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  equiv        6 of 6 items passed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 6 s
    N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 136 s
+   PASS  placement    4 of 4 items passed, 168 s
+   PASS  bench        15 of 15 items passed, 187 s
+   PASS  structure    7 of 7 items passed, 208 s
+   PASS  design       14 of 14 items passed, 217 s
+   PASS  grid         7 of 7 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 265 s
+   PASS  crossings    7 of 7 items passed, 490 s
+   PASS  equiv        6 of 6 items passed, 677 s
+   PASS  macros       11 of 11 items passed, 738 s
+   PASS  frozen       5 of 5 items passed, 817 s
+           note: clock_tree: frozen.except allows 162 changes
+   PASS  lvs          7 of 7 items passed, 1063 s
+   PASS  electrical   13 of 13 items passed, 1467 s
+   PASS  parasitics   3 of 3 items passed, 1476 s
+   PASS  slack        36 of 36 items passed, 1485 s
+   PASS  corners      11 of 11 items passed, 1486 s
+   PASS  power        4 of 4 items passed, 2670 s
+   PASS  exceptions   3 of 3 items passed, 2999 s
+   PASS  constrained  19 of 19 items passed, 3000 s
+   PASS  clocks       16 of 16 items passed, 3000 s
+   PASS  sdc          21 of 21 items passed, 3001 s
+   PASS  routing      5 of 5 items passed, 3345 s
+   PASS  rtl          7 of 7 items passed, 3373 s
+   PASS  gatesim      22 of 22 items passed, 3378 s
+   PASS  ir           2 of 2 items passed, 3407 s
+   PASS  drc          3 of 3 items passed, 3413 s
+           note: the deck ran on 80 of the die's 400 windows; --seed draws others
+           note: 46854 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3458 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mfit_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-An earlier run with ``--only coverage,mutants`` on the same patched RTL
-passed both checks. Gate-level simulation, rtl, routing, power, ir, drc,
-goals and record had not ended, so the figures of
-``runs/signoff.csv`` are still those of release 1.0 alone.
+The [frozen] and goals items of that run:
+
+=================== ============ ============ =========================================
+Item                Bound        ECO layout   Note
+=================== ============ ============ =========================================
+pins, pin order     0 changes    0            frozen
+outline             0 changes    0            frozen
+clock tree          0 changes    0            the 162 changes that ``except`` lists
+                                              (solver cells and the ECO's clock
+                                              buffers) aside
+cells added         10,000       6,330        goal
+cells removed       8,000        3,962        goal
+cells moved         1,500        518          goal; 768 cells resized besides
+nets rerouted       15,000       14,885       goal
+=================== ============ ============ =========================================
+
+Sign-off counts 14,885 nets rerouted, where the ECO's route stage released
+10,772 nets for the router. The others are nets whose wires differ from the
+1.0 database without being released, among them neighbours that the router
+moved while it routed the released nets; they were not traced one by one.
+The figure lies 115 under the plan's bound.
+
+Static IR drop from sign-off's ir check is 1.00% on VDD and 1.06% on VSS
+(7.0 and 7.4 mV), as in release 1.0. Sign-off's power check read 78.59 mW
+over its workload at TT (1.0: 77.89 mW), 54.25 mW of it the SRAMs'
+estimate. Coverage is 99.4% of lines and 98.9% of branches, and the
+gate-level simulation passes all eleven runs, the singular case included,
+on the synthesized and on the final netlist, from three random starts and
+from all ones.
 
 The worst paths, read from the run's timing tables:
 
@@ -227,8 +274,96 @@ What failed on the way
 What was not run
 ----------------
 
-- ``make signoff`` of both configurations from a clean checkout, and
-  ``signoff run signoff/mfit_eco.toml --release``.
-- The ECO stages from a clean checkout: the layout above was built in a
-  working tree whose 1.0 build was that of release 1.0, and the stage
-  scripts were committed after it with changed header comments only.
+- The release runs on a clean checkout: ``make signoff`` of both
+  configurations and ``signoff run signoff/mfit_eco.toml --release``.
+- A clean checkout of commit 7cea551 rebuilt both layouts and their views
+  (``make views eco-layout eco-views``, 19 minutes): the ECO's GDS, netlist,
+  SPEF and text views came out byte for byte equal to those of the working
+  tree above, and the 1.0 GDS equal to the digest of release 1.0 in
+  ``doc/release.rst``.
+
+Worst paths of every group
+--------------------------
+
+The worst path of each timing group of the whole sign-off run above, timed
+again with the script and groups of run 8 (``make worst-paths
+SIGNOFF_OUT=build/signoff/mfit_eco PATHS_RECORD=runs/11-eco.rst``). The
+tables between the two comment lines below are generated by
+``scripts/worst_paths.py``.
+
+.. Tables from make worst-paths, begin
+
+Figures from the sign-off run in ``build/signoff/mfit_eco`` (commit 7cea551 with 6 changed files).
+
+========================================= ============== ======== ======= ======= =======
+Group                                     Check          Slack ps Data ps Skew ps CRPR ps
+========================================= ============== ======== ======= ======= =======
+Vector-link input                         func SS setup  +80.7    314.5   -38.4   +0.0
+par_ready to the output register and FIFO func SS setup  +122.9   308.4   -45.5   +0.0
+Parameter-link output                     func SS setup  +174.0   349.5   +10.5   +0.0
+Register port and reg_clk                 func SS setup  +667.8   188.3   n/a     n/a
+Lane register to register                 func SS setup  +17.7    805.0   -38.5   +22.6
+Accumulate loop                           func SS setup  +78.3    723.5   -54.9   +16.9
+Solver                                    func SS setup  +30.2    788.4   -54.6   +23.3
+Interpolator                              func SS setup  +41.6    779.1   -40.4   +22.9
+SRAM read                                 func SS setup  +197.8   584.9   -64.4   +11.1
+SRAM write                                func SS setup  +114.0   702.3   -17.8   +11.1
+Clock-gate enable                         func SS setup  +289.5   435.1   -90.1   +11.1
+Hold in func                              func FF hold   +8.1     32.6    +23.0   -13.6
+Setup in shift                            shift SS setup +667.8   188.3   n/a     n/a
+Hold in shift                             shift FF hold  +8.1     32.6    +23.0   -13.6
+========================================= ============== ======== ======= ======= =======
+
+========================================= ====================================================== ==================================================
+Group                                     Startpoint                                             Endpoint
+========================================= ====================================================== ==================================================
+Vector-link input                         ``vec_valid``                                          ``u_input.count[2]$_SDFF_PP0_/D``
+par_ready to the output register and FIFO ``par_ready``                                          ``u_interp.out_q[61]$_DFFE_PP_/D``
+Parameter-link output                     ``u_core_reset.stage2$_DFF_P_/QN``                     ``par_valid``
+Register port and reg_clk                 ``u_regs.xfer_rdata[2]$_DFFE_PP_/QN``                  ``u_reg_port.reg_rdata[2]$_SDFF_PP0_/D``
+Lane register to register                 ``g_lane[1].u_lane.u_product_inputs.q[32]$_DFF_P_/QN`` ``g_lane[1].u_lane.u_weighted.q[96]$_DFF_P_/D``
+Accumulate loop                           ``u_accumulator.clear$_SDFF_PP0_/QN``                  ``u_accumulator.sums[951]$_DFF_P_/D``
+Solver                                    ``u_solver.g_pipe[1].u_fma.s2_eff_sub$_DFF_P_/QN``     ``u_solver.g_pipe[1].u_fma.s3_mag[7]$_DFF_P_/D``
+Interpolator                              ``u_interp.s1_m_q[1]$_DFF_P_/QN``                      ``u_interp.s2_product_q[26]$_DFF_P_/D``
+SRAM read                                 ``u_param_store.g_bank[0].u_sram.u_macro/rd_out[120]`` ``u_sequencer.g_slot[1].params_q[72]$_DFF_P_/D``
+SRAM write                                ``u_input.fill_q$_SDFFE_PP0P_/QN``                     ``u_ring.g_bank[0].u_sram.u_macro/wd_in[1]``
+Clock-gate enable                         ``u_core_reset.stage2$_DFF_P_/QN``                     ``u_sequencer.u_enter_gate.u_icg/ENA``
+Hold in func                              ``g_lane[1].u_lane.u_prediction.q[67]$_DFF_P_/QN``     ``g_lane[0].u_lane.u_prediction.q[17]$_DFF_P_/SI``
+Setup in shift                            ``u_regs.xfer_rdata[2]$_DFFE_PP_/QN``                  ``u_reg_port.reg_rdata[2]$_SDFF_PP0_/D``
+Hold in shift                             ``g_lane[1].u_lane.u_prediction.q[67]$_DFF_P_/QN``     ``g_lane[0].u_lane.u_prediction.q[17]$_DFF_P_/SI``
+========================================= ====================================================== ==================================================
+
+========================================= ===========================================================================================================================================
+Group                                     What limits it
+========================================= ===========================================================================================================================================
+Vector-link input                         The port budget: the input arrives 405 ps after the mean clock, ahead of 314.5 ps of data delay.
+par_ready to the output register and FIFO The port budget: the input arrives 360 ps after the mean clock, ahead of 308.4 ps of data delay.
+Parameter-link output                     The port budget: the output is due 360 ps before the next mean clock, after 349.5 ps of data delay.
+Register port and reg_clk                 The 900 ps max-delay bound of the crossing, without clock latency, after 188.3 ps of data delay.
+Lane register to register                 The logic depth: 22 cells, led by 7 FAx1 and 2 MAJx2, with 1 buffer or inverter, in 805.0 ps of data delay.
+Accumulate loop                           The logic depth: 22 cells, led by 4 INVx1 and 3 AO32x1, with 8 buffers or inverters, in 723.5 ps of data delay.
+Solver                                    The logic depth: 26 cells, led by 4 FAx1 and 3 INVx1, with 4 buffers or inverters, in 788.4 ps of data delay.
+Interpolator                              The logic depth: 20 cells, led by 4 MAJx2 and 3 FAx1, with 1 buffer or inverter, in 779.1 ps of data delay.
+SRAM read                                 The SRAM's clock-to-output of 239.8 ps, in 584.9 ps of data delay.
+SRAM write                                The logic depth: 11 cells, led by 3 BUFx2 and 2 INVx1, with 8 buffers or inverters, in 702.3 ps of data delay.
+Clock-gate enable                         The gate's clock pin, 90.1 ps earlier in the tree than the launching clock pin, and its 69.4 ps enable setup.
+Hold in func                              A direct connection from the launching flop, 32.6 ps with its clock-to-output, against a capture clock 23.0 ps later than the launch clock.
+Setup in shift                            The 900 ps max-delay bound of the crossing, without clock latency, after 188.3 ps of data delay.
+Hold in shift                             A direct connection from the launching flop, 32.6 ps with its clock-to-output, against a capture clock 23.0 ps later than the launch clock.
+========================================= ===========================================================================================================================================
+
+============== ===== ======== =========================================================
+Unit           Gates Worst ps Enable pin
+============== ===== ======== =========================================================
+lane 0         38    +399.0   ``g_lane[0].u_lane.u_products.u_gate.u_icg/ENA``
+lane 1         38    +411.2   ``g_lane[1].u_lane.u_products.u_gate.u_icg/ENA``
+accumulator    3     +309.2   ``u_accumulator.u_snapshot.u_gate.u_icg/ENA``
+solver         75    +360.4   ``u_solver.g_pipe[1].u_fma.u_gate_s3.u_icg/ENA``
+interpolator   30    +300.0   ``u_interp.g_entry[1].g_field[0].u_field_gate.u_icg/ENA``
+registers      11    +351.3   ``u_regs.u_rdata_gate.u_icg/ENA``
+sequencer      11    +289.5   ``u_sequencer.u_enter_gate.u_icg/ENA``
+ring and input 9     +315.6   ``u_input.u_rows_gate.u_icg/ENA``
+the rest       128   +364.6   ``u_weight_table.g_entry[38].u_work_gate.u_icg/ENA``
+============== ===== ======== =========================================================
+
+.. Tables from make worst-paths, end

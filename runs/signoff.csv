@@ -22,3 +22,26 @@ mfit,setup_slack_ns,0.017578
 mfit,synth_cells,86469
 mfit,timed_endpoints,70488
 mfit,wire_length_um,634713
+mfit_eco,bench_full_end_ns,37085.8
+mfit_eco,bench_full_start_ns,3251.82
+mfit_eco,bench_idle_end_ns,55131.8
+mfit_eco,bench_idle_start_ns,37131.8
+mfit_eco,bench_lanes,2
+mfit_eco,bench_param_latency,344
+mfit_eco,bench_preview_end_ns,66361.9
+mfit_eco,bench_preview_start_ns,55131.8
+mfit_eco,bench_row_cycles,1536
+mfit_eco,cell_area_um2,15582.7
+mfit_eco,core_area_um2,35733.8
+mfit_eco,die_area_um2,36578.3
+mfit_eco,excepted_endpoints,324
+mfit_eco,exceptions,18
+mfit_eco,hold_slack_ns,0.008095
+mfit_eco,lane_cycles_per_row,3072
+mfit_eco,max_delays_ns,15.9
+mfit_eco,period_ns,0.9
+mfit_eco,power_mw,78.5855
+mfit_eco,setup_slack_ns,0.017662
+mfit_eco,synth_cells,87842
+mfit_eco,timed_endpoints,71048
+mfit_eco,wire_length_um,658453
