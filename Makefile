@@ -222,7 +222,7 @@ signoff: views eco-views
 
 # Continuous integration
 CI_STEPS = test unit random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence \
-           test-eco unit-eco model-eco
+           test-eco unit-eco model-eco eco-layout eco-check-layout eco-equivalence
 
 ci:
 	.ci/run
