@@ -33,9 +33,12 @@ File              SHA-256                                                       
 ``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/``
 ================= ==================================================================== ==========
 
-The working tree that the whole sign-off run of run 11 read and a clean
-checkout of commit 7cea551 (the same layout inputs) built these digests
-and the committed text views byte for byte.
+Release 1.1 is commit b721eb8. Two clean checkouts of it, for ``make
+signoff`` and for ``signoff run signoff/mfit_eco.toml --release`` (run 12),
+built these digests and the committed text views byte for byte, as did the
+working tree that the whole sign-off run of run 11 read and a clean
+checkout of commit 7cea551 (the same layout inputs). Both clean checkouts
+also built the release 1.0 digests below.
 
 Known limits of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -275,7 +275,8 @@ What was not run
 ----------------
 
 - The release runs on a clean checkout: ``make signoff`` of both
-  configurations and ``signoff run signoff/mfit_eco.toml --release``.
+  configurations and ``signoff run signoff/mfit_eco.toml --release``. They
+  ran later, on clean checkouts of commit b721eb8, and are run 12.
 - A clean checkout of commit 7cea551 rebuilt both layouts and their views
   (``make views eco-layout eco-views``, 19 minutes): the ECO's GDS, netlist,
   SPEF and text views came out byte for byte equal to those of the working

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8, 10 and 11) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8 and 10 to 12) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -22,6 +22,7 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
 9   power                   329b3d6        n/a    n/a    n/a    n/a         n/a     n/a   n/a      n/a
 10  release                 4a3da4c        gds    98030  +17.6  0           +3.5    0     0        23,730
 11  eco                     8b4c1c0        gds    100398 +17.7  0           +8.1    2     0        24,010
+12  release-1.1             b721eb8        gds    100398 +17.7  0           +8.1    2     0        24,010
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -33,3 +34,6 @@ Runs 8 and 9 read the layout of run 7 and change nothing in it: run 8 times
 the worst path of every group again from sign-off's files, and run 9
 measures the power windows and the operand isolation (its earlier part ran
 on the layout of commit 22e4b27, and its last section on that of run 7).
+
+Runs 10 and 12 rebuild the layouts of runs 7 and 11 on clean checkouts of
+the release commits and sign them off again; they change nothing in them.
