@@ -56,9 +56,12 @@ Known limits of release 1.1
   wait for the solve below about 229 columns (184 in release 1.0).
 - Placement is not frozen: the repair of the copied cones resized 1.0 cells
   on the paths into them, and legalizing moved 518 of the 1.0 cells.
+- DRC ran on 228 of the die's 400 windows: the release run's draw and four
+  more (run 13), each with no marker in a judged rule. The markers of rules
+  that stock blocks also break are not judged, and 172 windows were not
+  run.
 - The limits of release 1.0 below that concern the SRAM models, glitch
-  power, DRC windows and the timing models' crossing bounds hold for 1.1 as
-  well.
+  power and the timing models' crossing bounds hold for 1.1 as well.
 
 Release 1.0
 -----------

@@ -106,7 +106,8 @@ What was not checked
 --------------------
 
 - DRC ran on the 80 windows that sign-off drew, as in runs 10 and 11. The
-  other 320 windows were not run.
+  other 320 windows were not run here; run 13 later ran four more draws on
+  this layout, 228 windows in all.
 - The SRAM figures rest on the typical abstracts, and power leaves out
   glitches.
 

@@ -23,6 +23,7 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
 10  release                 4a3da4c        gds    98030  +17.6  0           +3.5    0     0        23,730
 11  eco                     8b4c1c0        gds    100398 +17.7  0           +8.1    2     0        24,010
 12  release-1.1             b721eb8        gds    100398 +17.7  0           +8.1    2     0        24,010
+13  drc-windows             b721eb8        n/a    n/a    n/a    n/a         n/a     n/a   0        n/a
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -36,4 +37,5 @@ measures the power windows and the operand isolation (its earlier part ran
 on the layout of commit 22e4b27, and its last section on that of run 7).
 
 Runs 10 and 12 rebuild the layouts of runs 7 and 11 on clean checkouts of
-the release commits and sign them off again; they change nothing in them.
+the release commits and sign them off again; they change nothing in them. Run 13 runs
+sign-off's DRC on four more draws of windows of the layout of run 12.
