@@ -1990,7 +1990,8 @@ module mfit_tb;
                        case_name, seed, clk_period_ns, REG_PERIOD_NS, stall_mode));
 
         case (test_name)
-            "workload", "stalls", "geometry", "frames", "registers", "degenerate", "xcheck": test_case_start();
+            "workload", "stalls", "geometry", "frames", "registers", "degenerate", "singular", "xcheck":
+                test_case_start();
             "resets_core": test_resets_core();
             "resets_reg": test_resets_reg();
             "resets_both": test_resets_both();
