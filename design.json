@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.9,
-      "target_ns": 0.9
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "reg_clk",
@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mfit_func.sdc"
+      "constraints/mfit_1g25_func.sdc"
     ]
   },
   "goal": {

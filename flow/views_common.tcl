@@ -15,9 +15,11 @@ proc view_file {name} {
     return [file join $views_dir $design$name]
 }
 
+# Each mode's SDC sits beside the functional one, named by mode
 proc mode_constraints {mode} {
     global root design
-    return [file join $root constraints ${design}_$mode.sdc]
+    set func_sdc [setting SDC_FILE [file join constraints ${design}_func.sdc]]
+    return [file join $root [regsub {_func\.sdc$} $func_sdc _$mode.sdc]]
 }
 
 proc chosen_mode {} {

@@ -192,6 +192,13 @@ static void table_tukey(uint16_t table[MFIT_TABLE_SIZE], int cut)
     }
 }
 
+/* Linear fall of step per entry, zero from index 4096 / step on */
+static void table_ramp(uint16_t table[MFIT_TABLE_SIZE], int step)
+{
+    for (int i = 0; i < MFIT_TABLE_SIZE; i++)
+        table[i] = (uint16_t)(step * i < 4096 ? 4096 - step * i : 0);
+}
+
 /* Cauchy shape, cut to zero from index cut on */
 static void table_cauchy(uint16_t table[MFIT_TABLE_SIZE], int scale, int cut)
 {
@@ -200,6 +207,25 @@ static void table_cauchy(uint16_t table[MFIT_TABLE_SIZE], int scale, int cut)
 }
 
 /* Case writer */
+
+#define CASE_MAX_FRAMES 16
+#define WINDOW_NAME_LENGTH 64
+
+typedef char window_name[WINDOW_NAME_LENGTH];
+
+/* Outcome of one fitted row, with the bound of each pass for watched windows */
+typedef struct {
+    int degenerate;
+    int watched;
+    window_name window;
+    char passes[MFIT_MAX_PASSES + 1];
+    float largest_bound[MFIT_MAX_PASSES];
+    int first_failure;
+} row_record;
+
+typedef struct {
+    row_record rows[MFIT_MAX_ROWS];
+} frame_record;
 
 typedef struct {
     const char *name;
@@ -211,14 +237,15 @@ typedef struct {
     long accesses;
     long idle_cycles;
     double cycles;
+    frame_record *records;
+    const window_name *windows;
 } case_writer;
 
 static case_writer *current;
 static int verbose;
 
-static void print_row(void *context, const mfit_frame_log *frame, int row, const mfit_row_fit *fit)
+static void print_row(const mfit_frame_log *frame, int row, const mfit_row_fit *fit)
 {
-    (void)context;
     char passes[MFIT_MAX_PASSES + 1];
     for (int pass = 0; pass < frame->passes; pass++)
         passes[pass] = (fit->degenerate_mask >> pass) & 1 ? 'D' : '.';
@@ -226,6 +253,124 @@ static void print_row(void *context, const mfit_frame_log *frame, int row, const
     printf("    row %3d  usable %3d  prior %d  passes %-4s  fallback %d  a %7d %7d %7d %7d %7d %7d\n",
            row, fit->usable_tiles, fit->used_prior, passes, fit->fallback, fit->final.a[0],
            fit->final.a[1], fit->final.a[2], fit->final.a[3], fit->final.a[4], fit->final.a[5]);
+}
+
+/*
+ * Solve one pass of a row again from the ring and return the largest bound
+ * kappa[i]. The block calls the row hook while the frame's tiles and working set
+ * are still in place.
+ */
+static float pass_bound(const mfit_block *block, int row, const mfit_row_fit *fit, int pass)
+{
+    const mfit_config *config = &block->working;
+    int first = row > 0 ? row - 1 : 0;
+    int last = row < config->rows - 1 ? row + 1 : config->rows - 1;
+    int unit = pass == 0 && !fit->used_prior;
+    int64_t sums[MFIT_SUMS];
+
+    memset(sums, 0, sizeof sums);
+    for (int v = first; v <= last; v++) {
+        for (int x = 0; x < config->cols; x++) {
+            uint64_t word = block->ring[v * config->cols + x];
+            if (!((word >> 60) & 1))
+                continue;
+            int weight = unit ? MFIT_UNIT_WEIGHT
+                              : mfit_weight(word, x, v - row, &fit->reference[pass], config->wscale,
+                                            config->table);
+            if (weight > 0)
+                mfit_accumulate(sums, word, x, v - row, weight);
+        }
+    }
+
+    mfit_op ops[MFIT_SOLVE_MAX_OPS];
+    mfit_solution solution;
+    int count = mfit_solve(sums, &solution, ops, MFIT_SOLVE_MAX_OPS);
+    const mfit_solution *fitted = &fit->solution[pass];
+    if (count > MFIT_SOLVE_MAX_OPS || solution.degenerate != fitted->degenerate ||
+        solution.failed_pivot != fitted->failed_pivot ||
+        memcmp(&solution.params, &fitted->params, sizeof solution.params) != 0) {
+        fprintf(stderr, "mfit_cases: row %d pass %d solves differently from the block\n", row, pass + 1);
+        exit(1);
+    }
+
+    float largest = 0.0f;
+    for (int i = 0; i < count; i++) {
+        if (ops[i].kind != MFIT_OP_PIVOT || strncmp(ops[i].name, "bound", 5) != 0)
+            continue;
+        if (isnan(ops[i].a) || isnan(largest))
+            largest = NAN;
+        else if (ops[i].a > largest)
+            largest = ops[i].a;
+    }
+    return largest;
+}
+
+static void record_row(void *context, const mfit_frame_log *frame, int row, const mfit_row_fit *fit)
+{
+    case_writer *writer = context;
+    size_t index = (size_t)(frame - writer->block->frames);
+    if (index >= CASE_MAX_FRAMES) {
+        fprintf(stderr, "mfit_cases: %s has more than %d frames\n", writer->name, CASE_MAX_FRAMES);
+        exit(1);
+    }
+
+    row_record *record = &writer->records[index].rows[row];
+    record->degenerate = fit->degenerate_mask != 0;
+    record->first_failure = -1;
+    for (int pass = 0; pass < frame->passes; pass++) {
+        int degenerate = (fit->degenerate_mask >> pass) & 1;
+        record->passes[pass] = degenerate ? 'D' : '.';
+        if (degenerate && record->first_failure < 0)
+            record->first_failure = fit->solution[pass].failed_pivot;
+    }
+    record->passes[frame->passes] = '\0';
+
+    if (writer->windows && writer->windows[row][0]) {
+        record->watched = 1;
+        snprintf(record->window, sizeof record->window, "%s", writer->windows[row]);
+        for (int pass = 0; pass < frame->passes; pass++)
+            record->largest_bound[pass] = pass_bound(writer->block, row, fit, pass);
+    }
+
+    if (verbose)
+        print_row(frame, row, fit);
+}
+
+static void print_records(const frame_record *record, int rows, int passes)
+{
+    int first = -1;
+    int printed = 0;
+    for (int row = 0; row <= rows; row++) {
+        int degenerate = row < rows && record->rows[row].degenerate;
+        if (degenerate && first < 0)
+            first = row;
+        if (!degenerate && first >= 0) {
+            printf("%s", printed ? " " : "            degenerate rows ");
+            if (row - 1 > first)
+                printf("%d-%d", first, row - 1);
+            else
+                printf("%d", first);
+            printed = 1;
+            first = -1;
+        }
+    }
+    if (printed)
+        printf("\n");
+
+    for (int row = 0; row < rows; row++) {
+        const row_record *line = &record->rows[row];
+        if (!line->watched)
+            continue;
+        printf("            row %3d  %-26s  passes %-4s  max kappa", row, line->window, line->passes);
+        for (int pass = 0; pass < passes; pass++)
+            printf(" %9.3g", (double)line->largest_bound[pass]);
+        if (line->first_failure < 0)
+            printf("  solved\n");
+        else if (line->first_failure < MFIT_PARAMS)
+            printf("  fails pivot %d\n", line->first_failure);
+        else
+            printf("  fails kappa[%d]\n", line->first_failure - MFIT_PARAMS);
+    }
 }
 
 static FILE *open_file(const char *folder, const char *name, const char *suffix)
@@ -252,12 +397,17 @@ static void case_open(case_writer *writer, const char *folder, const char *name,
         fprintf(stderr, "mfit_cases: out of memory\n");
         exit(1);
     }
+    writer->records = calloc(CASE_MAX_FRAMES, sizeof *writer->records);
+    if (!writer->records) {
+        fprintf(stderr, "mfit_cases: out of memory\n");
+        exit(1);
+    }
     for (int i = 0; description[i]; i++)
         fprintf(writer->stim, "# %s\n", description[i]);
-    if (verbose) {
-        writer->block->row_hook = print_row;
+    writer->block->row_hook = record_row;
+    writer->block->hook_context = writer;
+    if (verbose)
         printf("%s rows\n", name);
-    }
     current = writer;
 }
 
@@ -446,8 +596,10 @@ static case_summary case_close(case_writer *writer, const char *folder)
                i + 1, frame->cols, frame->rows, frame->passes, frame->prior, frame->bank,
                frame->short_frame ? "short" : "full", frame->degenerate_rows,
                frame->fallback_rows, frame->prior_rows);
+        print_records(&writer->records[i], frame->rows, frame->passes);
     }
     mfit_block_free(block);
+    free(writer->records);
     current = NULL;
     return summary;
 }
@@ -971,6 +1123,394 @@ static void case_degenerate(case_summary *summary, const char *folder)
     *summary = case_close(&writer, folder);
 }
 
+/* How the tiles outside the kept columns of a shaped row are changed */
+enum { OTHERS_INVALID, OTHERS_NONPSD, OTHERS_FAR, OTHERS_ALTERNATE, OTHERS_DY_ONLY, OTHERS_DX_ONLY };
+
+/* Information of the kept tiles */
+enum { INFO_DRAWN, INFO_EVEN, INFO_LARGEST };
+
+/* A kept tile at column x and tile-row offset y from the middle row */
+typedef struct {
+    int x;
+    int y;
+    int info_xx;
+    int info_xy;
+    int info_yy;
+} placed_tile;
+
+/* Three tile rows from top that keep only the listed tiles */
+typedef struct {
+    const char *name;
+    int top;
+    const placed_tile *tiles;
+    int count;
+} placed_window;
+
+typedef struct {
+    const char *name;
+    int top;
+    int rows;
+    int first;
+    int count;
+    int slope;
+    int others;
+    int info;
+} window_plan;
+
+static void place_tiles(tile_list *list, int cols, const placed_window *window)
+{
+    for (int v = window->top; v < window->top + 3; v++) {
+        for (int x = 0; x < cols; x++) {
+            uint64_t *word = &list->words[v * cols + x];
+            mfit_tile tile;
+            mfit_tile_unpack(*word, &tile);
+            tile.valid = 0;
+            for (int i = 0; i < window->count; i++) {
+                const placed_tile *kept = &window->tiles[i];
+                if (kept->x == x && kept->y == v - window->top - 1) {
+                    tile.valid = 1;
+                    tile.info_xx = kept->info_xx;
+                    tile.info_xy = kept->info_xy;
+                    tile.info_yy = kept->info_yy;
+                }
+            }
+            *word = mfit_tile_pack(&tile);
+        }
+    }
+}
+
+/*
+ * Keep count columns from first in rows top to top + rows - 1 and change the
+ * other tiles. The kept columns move by slope columns a row, counted from the
+ * middle row.
+ */
+static void shape_rows(tile_list *list, int cols, const window_plan *plan)
+{
+    for (int v = plan->top; v < plan->top + plan->rows; v++) {
+        int first = plan->first + plan->slope * (v - plan->top - plan->rows / 2);
+        for (int x = 0; x < cols; x++) {
+            uint64_t *word = &list->words[v * cols + x];
+            mfit_tile tile;
+            mfit_tile_unpack(*word, &tile);
+            if (x >= first && x < first + plan->count) {
+                if (plan->info == INFO_EVEN) {
+                    tile.info_xx = 500;
+                    tile.info_xy = 0;
+                    tile.info_yy = 500;
+                } else if (plan->info == INFO_LARGEST) {
+                    tile.info_xx = 1023;
+                    tile.info_xy = (x + v) & 1 ? 511 : -512;
+                    tile.info_yy = 1023;
+                }
+            } else if (plan->others == OTHERS_INVALID) {
+                tile.valid = 0;
+            } else if (plan->others == OTHERS_NONPSD) {
+                tile.info_xx = 50 + tile.info_xx % 200;
+                tile.info_yy = 50 + tile.info_yy % 200;
+                tile.info_xy = isqrt(tile.info_xx * tile.info_yy) + 1 + x % 16;
+                if (v & 1)
+                    tile.info_xy = -tile.info_xy;
+            } else if (plan->others == OTHERS_FAR) {
+                tile.dx += 300;
+                tile.dy -= 300;
+            } else if (plan->others == OTHERS_ALTERNATE) {
+                tile.dx += (x & 1) ? -300 : 300;
+            } else if (plan->others == OTHERS_DY_ONLY) {
+                tile.info_xx = 0;
+                tile.info_xy = 0;
+            } else {
+                tile.info_xy = 0;
+                tile.info_yy = 0;
+            }
+            *word = mfit_tile_pack(&tile);
+        }
+    }
+}
+
+/* Name each row's window after the shaped rows that it covers */
+static void name_windows(window_name *names, int rows, const window_plan *plans, int count)
+{
+    const char *group[MFIT_MAX_ROWS];
+    for (int v = 0; v < rows; v++)
+        group[v] = NULL;
+    for (int i = 0; i < count; i++)
+        for (int v = plans[i].top; v < plans[i].top + plans[i].rows; v++)
+            group[v] = plans[i].name;
+
+    for (int row = 0; row < rows; row++) {
+        const char *parts[3];
+        int used = 0;
+        int full = 0;
+        for (int v = row - 1; v <= row + 1; v++) {
+            if (v < 0 || v >= rows)
+                continue;
+            if (!group[v])
+                full = 1;
+            else if (used == 0 || parts[used - 1] != group[v])
+                parts[used++] = group[v];
+        }
+        names[row][0] = '\0';
+        if (used == 0)
+            continue;
+        snprintf(names[row], sizeof names[row], "%s%s%s%s", full ? "full + " : "", parts[0],
+                 used > 1 ? " + " : "", used > 1 ? parts[1] : "");
+    }
+}
+
+/* Send a frame and record the bounds of every row that the plans reach */
+static void send_watched(tile_list *list, int rows, const window_plan *plans, int count)
+{
+    static window_name names[MFIT_MAX_ROWS];
+    name_windows(names, rows, plans, count);
+    current->windows = names;
+    send_all(list);
+    current->windows = NULL;
+}
+
+static void send_shaped(tile_list *list, int cols, int rows, const window_plan *plans, int count)
+{
+    for (int i = 0; i < count; i++)
+        shape_rows(list, cols, &plans[i]);
+    send_watched(list, rows, plans, count);
+}
+
+/* Make every tile of rows top to top + rows - 1 invalid */
+static void clear_rows(tile_list *list, int cols, int top, int rows)
+{
+    for (int v = top; v < top + rows; v++) {
+        for (int x = 0; x < cols; x++) {
+            uint64_t *word = &list->words[v * cols + x];
+            mfit_tile tile;
+            mfit_tile_unpack(*word, &tile);
+            tile.valid = 0;
+            *word = mfit_tile_pack(&tile);
+        }
+    }
+}
+
+/* Give the tile at row v and column x diagonal information and its own motion */
+static void set_tile(tile_list *list, int cols, int v, int x, int info, int dx, int dy)
+{
+    uint64_t *word = &list->words[v * cols + x];
+    mfit_tile tile;
+    mfit_tile_unpack(*word, &tile);
+    tile.valid = 1;
+    tile.info_xx = info;
+    tile.info_xy = 0;
+    tile.info_yy = info;
+    tile.dx = dx;
+    tile.dy = dy;
+    *word = mfit_tile_pack(&tile);
+}
+
+/* Fill row v with usable tiles of one information and one motion */
+static void fill_row(tile_list *list, int cols, int v, int info, int dx, int dy)
+{
+    for (int x = 0; x < cols; x++)
+        set_tile(list, cols, v, x, info, dx, dy);
+}
+
+/*
+ * Rows top to top + 2: columns 0 to 2 of the first two rows at information 1
+ * and no motion, and the whole third row at information 1023 moving by 1000 du
+ * in x. Unit weights give the middle row a window that passes its pivots and
+ * fails the bound, and the all-zero set then keeps only the six weak tiles.
+ */
+static void weak_corner(tile_list *list, int cols, int top)
+{
+    clear_rows(list, cols, top, 3);
+    for (int v = top; v < top + 2; v++)
+        for (int x = 0; x < 3; x++)
+            set_tile(list, cols, v, x, 1, 0, 0);
+    fill_row(list, cols, top + 2, 1023, 1000, 0);
+}
+
+/*
+ * Rows top to top + 2: a still strip in the last two columns at information
+ * 1023, and columns 0, 50, 100 and 150 at information 10 moving 2000 du against
+ * their neighbours. The second pass drops the outliers and keeps only the
+ * strip, whose window fails the bound.
+ */
+static void strip_outliers(tile_list *list, int cols, int top)
+{
+    clear_rows(list, cols, top, 3);
+    for (int v = top; v < top + 3; v++) {
+        set_tile(list, cols, v, cols - 2, 1023, 0, 0);
+        set_tile(list, cols, v, cols - 1, 1023, 0, 0);
+        for (int i = 0; i < 4; i++) {
+            int sign = (i + v - top) & 1 ? -1 : 1;
+            set_tile(list, cols, v, 50 * i, 10, 2000 * sign, -2000 * sign);
+        }
+    }
+}
+
+static void case_singular(case_summary *summary, const char *folder)
+{
+    static const char *const description[] = {
+        "Singular and nearly singular windows. A 16 x 16 frame gives rows 0 to 15",
+        "a prior, then a 256 x 44 frame holds three-row groups whose usable or",
+        "weighted tiles lie in one column, on a slanted line or in a narrow span,",
+        "with the other tiles invalid, not positive semi-definite, far from the",
+        "prior or measuring only dx or dy. Spans of 12 columns at the far edge and",
+        "of two columns at 30 and 63 solve, the span at 64 just fails the bound.",
+        "A 16 x 44 frame with outliers shows that rows which fell back give no",
+        "prior. Then a 256 x 3 frame whose second pass keeps one column, a",
+        "256 x 12 frame whose windows each fail one bound alone, a frame of three",
+        "tiles and two 2-column frames with one column unusable. Last, two",
+        "256 x 8 frames at two and four passes without a prior. The second pass",
+        "of row 2 keeps only a strip in columns 254-255 and fails the bound, so",
+        "the row falls back to its first set. The unit-weight pass of row 5",
+        "fails the bound and the pass against the all-zero set solves.",
+        NULL};
+    case_writer writer;
+    random_source source = {0x5EED0008};
+    random_source narrow_source = {0x5EED0009};
+    random_source alternating_source = {0x5EED000A};
+    uint16_t table[MFIT_TABLE_SIZE];
+    static tile_list list;
+    texture exact = {0, 0, 0, 0, 0, 150, 900};
+    texture clean = {1, 0, 0, 0, 0, 150, 900};
+    texture outliers = {1, 20, 10, 60, 0, 150, 900};
+    motion scene = {30.0, 0.02, 1.5, 0.0, -18.0, -0.01, 0.6, 0.0, 0};
+
+    case_open(&writer, folder, "singular", description);
+    table_tukey(table, 40);
+
+    label("singular: 16 x 16, one pass, priors for rows 0 to 15");
+    configure(16, 16, 1, 0x0100, 1, table);
+    write_reg(MFIT_REG_CTRL, 1);
+    build_frame(&list, &source, &scene, &exact, 16, 16);
+    send_all(&list);
+
+    label("singular: narrow windows in a 256 x 44 frame, one pass");
+    configure(256, 44, 1, 0x0100, 1, NULL);
+
+    /*
+     * Columns 127, 189 and 225, the line and the dx-only and dy-only columns
+     * sit where every pivot passes and only the bound fails, for this seed.
+     * Other draws move that, so check the summary after any change here.
+     */
+    static const window_plan narrow[] = {
+        {"column 0", 1, 3, 0, 1, 0, OTHERS_INVALID, INFO_DRAWN},
+        {"column 1", 4, 3, 1, 1, 0, OTHERS_NONPSD, INFO_DRAWN},
+        {"column 127", 7, 3, 127, 1, 0, OTHERS_FAR, INFO_DRAWN},
+        {"column 189", 10, 3, 189, 1, 0, OTHERS_INVALID, INFO_DRAWN},
+        {"column 225", 13, 3, 225, 1, 0, OTHERS_FAR, INFO_DRAWN},
+        {"column 255", 16, 3, 255, 1, 0, OTHERS_INVALID, INFO_LARGEST},
+        {"line x = 251 - 3y", 19, 3, 251, 1, -3, OTHERS_INVALID, INFO_DRAWN},
+        {"columns 254-255", 22, 3, 254, 2, 0, OTHERS_NONPSD, INFO_DRAWN},
+        {"column 112 (dy only)", 25, 3, 112, 1, 0, OTHERS_DY_ONLY, INFO_DRAWN},
+        {"columns 244-255", 28, 3, 244, 12, 0, OTHERS_INVALID, INFO_DRAWN},
+        {"columns 30-31", 31, 3, 30, 2, 0, OTHERS_INVALID, INFO_DRAWN},
+        {"columns 63-64", 34, 3, 63, 2, 0, OTHERS_INVALID, INFO_EVEN},
+        {"columns 64-65", 37, 3, 64, 2, 0, OTHERS_INVALID, INFO_EVEN},
+        {"column 170 (dx only)", 40, 3, 170, 1, 0, OTHERS_DX_ONLY, INFO_DRAWN},
+    };
+    build_frame(&list, &narrow_source, &scene, &exact, 256, 44);
+    send_shaped(&list, 256, 44, narrow, (int)(sizeof narrow / sizeof narrow[0]));
+
+    label("singular: 16 x 44 with outliers, prior only from the rows that did not fall back");
+    configure(16, 44, 1, 0x0100, 1, NULL);
+    build_frame(&list, &source, &scene, &outliers, 16, 44);
+    send_all(&list);
+    quiesce();
+    read_reg(MFIT_REG_FALLBACK_COUNT);
+
+    label("singular: 256 x 3, three passes, the later passes keep only column 106");
+    configure(256, 3, 3, 0x0100, 0, NULL);
+
+    /* Pass 2 of rows 0 and 1 passes every pivot and fails the bound, for this seed */
+    static const window_plan alternating[] = {
+        {"column 106 (alternating)", 0, 3, 106, 1, 0, OTHERS_ALTERNATE, INFO_DRAWN},
+    };
+    build_frame(&list, &alternating_source, &scene, &clean, 256, 3);
+    send_shaped(&list, 256, 3, alternating, 1);
+
+    /*
+     * Each middle row holds a window that passes every pivot and fails one
+     * bound kappa[i] alone, so that no check stands in for another. The tiles
+     * were found by a search over small windows at unit weight.
+     */
+    label("singular: 256 x 12, one pass, windows that fail a single bound");
+    configure(256, 12, 1, 0x0100, 0, NULL);
+    static const placed_tile bound_0[] = {
+        {28, 1, 0, 0, 861}, {23, 0, 829, 27, 683}, {18, 1, 878, -27, 592}, {27, -1, 70, 14, 190}};
+    static const placed_tile bound_1[] = {
+        {181, 0, 691, 61, 910}, {203, -1, 827, 393, 645}, {186, 0, 97, 55, 769}, {165, 1, 428, -334, 831}};
+    static const placed_tile bound_3[] = {{169, -1, 344, 444, 922}, {184, -1, 716, 17, 9}, {199, 1, 479, 38, 52}};
+    static const placed_tile bound_4[] = {
+        {76, -1, 328, 315, 642}, {75, 1, 579, -138, 95}, {77, 1, 368, 234, 290}, {75, 0, 446, 99, 613}};
+    static const placed_window single[] = {
+        {"kappa[0] alone", 0, bound_0, 4},
+        {"kappa[1] alone", 3, bound_1, 4},
+        {"kappa[3] alone", 6, bound_3, 3},
+        {"kappa[4] alone", 9, bound_4, 4},
+    };
+    window_plan groups[4];
+    build_frame(&list, &source, &scene, &clean, 256, 12);
+    for (int i = 0; i < 4; i++) {
+        place_tiles(&list, 256, &single[i]);
+        groups[i] = (window_plan){single[i].name, single[i].top, 3, 0, 0, 0, OTHERS_INVALID, INFO_DRAWN};
+    }
+    send_watched(&list, 12, groups, 4);
+
+    label("singular: 256 x 3 with three usable tiles");
+    configure(256, 3, 1, 0x0100, 0, NULL);
+    static const window_plan three[] = {
+        {"column 0", 0, 1, 0, 1, 0, OTHERS_INVALID, INFO_LARGEST},
+        {"column 255", 1, 1, 255, 1, 0, OTHERS_INVALID, INFO_LARGEST},
+        {"column 128", 2, 1, 128, 1, 0, OTHERS_INVALID, INFO_LARGEST},
+    };
+    build_frame(&list, &source, &scene, &clean, 256, 3);
+    send_shaped(&list, 256, 3, three, 3);
+
+    label("singular: 2 x 4, four passes, column 1 invalid");
+    configure(2, 4, 4, 0x0100, 0, NULL);
+    static const window_plan left[] = {
+        {"column 0", 0, 4, 0, 1, 0, OTHERS_INVALID, INFO_DRAWN},
+    };
+    build_frame(&list, &source, &scene, &clean, 2, 4);
+    send_shaped(&list, 2, 4, left, 1);
+
+    label("singular: 2 x 4, two passes, column 0 not positive semi-definite");
+    configure(2, 4, 2, 0x0100, 0, NULL);
+    static const window_plan right[] = {
+        {"column 1", 0, 4, 1, 1, 0, OTHERS_NONPSD, INFO_DRAWN},
+    };
+    build_frame(&list, &source, &scene, &clean, 2, 4);
+    send_shaped(&list, 2, 4, right, 1);
+    quiesce();
+    read_reg(MFIT_REG_FALLBACK_COUNT);
+    read_reg(MFIT_REG_FRAME_COUNT);
+
+    /*
+     * A still row above the strip and a row below the corner that moves with
+     * the corner's own row keep the neighbouring windows well posed. Rows whose
+     * motion differs by 1000 du must not meet in one window, because the row
+     * slope a2 clips at 128 du. The plans only name the windows, because the
+     * groups are set tile by tile.
+     */
+    static const window_plan weighted[] = {
+        {"strip 254-255 + outliers", 1, 3, 0, 0, 0, OTHERS_INVALID, INFO_DRAWN},
+        {"weak corner + moving row", 4, 3, 0, 0, 0, OTHERS_INVALID, INFO_DRAWN},
+    };
+    table_ramp(table, 256);
+    build_frame(&list, &source, &scene, &clean, 256, 8);
+    fill_row(&list, 256, 0, 500, 0, 0);
+    strip_outliers(&list, 256, 1);
+    weak_corner(&list, 256, 4);
+    fill_row(&list, 256, 7, 500, 1000, 0);
+    for (int passes = 2; passes <= 4; passes += 2) {
+        label("singular: 256 x 8, %d passes, weighted windows that pass or fail the bound", passes);
+        configure(256, 8, passes, 0x0100, 0, table);
+        send_watched(&list, 8, weighted, 2);
+    }
+    quiesce();
+    read_reg(MFIT_REG_FALLBACK_COUNT);
+
+    *summary = case_close(&writer, folder);
+}
+
 static void case_resets(case_summary *summary, const char *folder)
 {
     static const char *const description[] = {
@@ -1014,7 +1554,7 @@ int main(int argc, char **argv)
     }
     const char *folder = argv[1];
 
-    case_summary summaries[7];
+    case_summary summaries[8];
     int count = 0;
     case_workload(&summaries[count++], folder);
     case_stalls(&summaries[count++], folder);
@@ -1022,6 +1562,7 @@ int main(int argc, char **argv)
     case_frames(&summaries[count++], folder);
     case_registers(&summaries[count++], folder);
     case_degenerate(&summaries[count++], folder);
+    case_singular(&summaries[count++], folder);
     case_resets(&summaries[count++], folder);
 
     printf("\n%-10s %6s %6s %6s %7s %10s %8s %10s %6s %7s %9s\n", "case", "frames", "rows",

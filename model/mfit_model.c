@@ -460,6 +460,50 @@ int mfit_solve(const int64_t sums[MFIT_SUMS], mfit_solution *solution,
         }
     }
 
+    /* Bound the scaled inverse, column by column */
+    for (int i = 0; i < MFIT_PARAMS; i++) {
+        float f = 1.0f;
+        for (int k = 0; k < i; k++) {
+            snprintf(name, sizeof name, "y%d[%d]", k, i);
+            float y = log_mul(&log, name, r[i], l[i][k]);
+            snprintf(name, sizeof name, "f%d[%d]", k, i);
+            f = log_fma(&log, name, y, y, f);
+        }
+
+        float x[MFIT_PARAMS];
+        float g = 1.0f;
+        for (int k = i + 1; k < MFIT_PARAMS; k++) {
+            float p = l[k][i];
+            for (int m = i + 1; m < k; m++) {
+                snprintf(name, sizeof name, "p%d.%d[%d]", k, m, i);
+                p = log_fma(&log, name, l[k][m], x[m], p);
+            }
+            snprintf(name, sizeof name, "x%d[%d]", k, i);
+            x[k] = log_mul(&log, name, mfit_neg(p), r[k]);
+            snprintf(name, sizeof name, "g%d[%d]", k, i);
+            g = log_fma(&log, name, x[k], x[k], g);
+        }
+
+        float t;
+        if (i == 0) {
+            t = g;
+        } else if (i == MFIT_PARAMS - 1) {
+            t = f;
+        } else {
+            snprintf(name, sizeof name, "T[%d]", i);
+            t = log_mul(&log, name, f, g);
+        }
+
+        snprintf(name, sizeof name, "bound[%d]", i);
+        mfit_op *op = log_next(&log, MFIT_OP_PIVOT, name);
+        op->a = t;
+        op->field = !(t < 16384.0f);
+        if (op->field && !solution->degenerate) {
+            solution->degenerate = 1;
+            solution->failed_pivot = MFIT_PARAMS + i;
+        }
+    }
+
     /* Substitute back */
     for (int i = MFIT_PARAMS - 1; i >= 0; i--) {
         float s = z[i];

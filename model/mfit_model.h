@@ -17,7 +17,7 @@
 #define MFIT_BEATS_PER_ROW 16
 #define MFIT_FIELD_MIN (-524288)
 #define MFIT_FIELD_MAX 524287
-#define MFIT_SOLVE_MAX_OPS 256
+#define MFIT_SOLVE_MAX_OPS 320
 
 /* Register addresses */
 #define MFIT_REG_ID 0x000
@@ -134,6 +134,7 @@ typedef struct {
 typedef struct {
     mfit_params params;
     int degenerate;
+    /* First failing check: pivot j as j, bound kappa[i] as 6 + i, none as -1 */
     int failed_pivot;
 } mfit_solution;
 

@@ -280,7 +280,7 @@ static void test_fit(void)
     mfit_solution solution;
     mfit_op ops[MFIT_SOLVE_MAX_OPS];
     int count = mfit_solve(zero, &solution, ops, MFIT_SOLVE_MAX_OPS);
-    check_int(count, 179, "operations of one solve");
+    check_int(count, 269, "operations of one solve");
     check(solution.degenerate && solution.failed_pivot == 0, "zero sums fail pivot 0");
     check(ops[count - 1].kind == MFIT_OP_FIELD, "trace ends with the fields");
 
@@ -292,6 +292,59 @@ static void test_fit(void)
     config.passes = 1;
     mfit_fit_row(ring, &config, 2, NULL, &fit);
     check(fit.fallback && fit.solution[0].failed_pivot == 1, "column 0 fails pivot 1");
+
+    /* Keep only column 199 of a full-width frame, where the pivot of a1 is
+       rounding noise above the threshold */
+    config.cols = 256;
+    affine_ring(ring, config.cols, config.rows, 7);
+    for (int v = 0; v < config.rows; v++)
+        for (int x = 0; x < config.cols; x++)
+            if (x != 199)
+                ring[v * config.cols + x] = 0;
+    mfit_fit_row(ring, &config, 2, NULL, &fit);
+    printf("  column 199: fallback %d, first failing check %d\n", fit.fallback, fit.solution[0].failed_pivot);
+    check(fit.fallback && fit.solution[0].failed_pivot >= MFIT_PARAMS, "column 199 fails the bound");
+
+    /* Keep one slanted line, x = 246 + 3 * y */
+    affine_ring(ring, config.cols, config.rows, 7);
+    for (int v = 0; v < config.rows; v++)
+        for (int x = 0; x < config.cols; x++)
+            if (x != 246 + 3 * (v - 2))
+                ring[v * config.cols + x] = 0;
+    mfit_fit_row(ring, &config, 2, NULL, &fit);
+    printf("  slanted line: fallback %d, first failing check %d\n", fit.fallback, fit.solution[0].failed_pivot);
+    check(fit.fallback && fit.solution[0].failed_pivot >= MFIT_PARAMS, "slanted line fails the bound");
+
+    /* Sweep every column alone, which the test cases can only sample */
+    int solved_columns = 0;
+    int bound_columns = 0;
+    for (int c = 0; c < config.cols; c++) {
+        affine_ring(ring, config.cols, config.rows, 11 + c);
+        for (int v = 0; v < config.rows; v++)
+            for (int x = 0; x < config.cols; x++)
+                if (x != c)
+                    ring[v * config.cols + x] = 0;
+        mfit_fit_row(ring, &config, 2, NULL, &fit);
+        solved_columns += !fit.fallback;
+        bound_columns += fit.fallback && fit.solution[0].failed_pivot >= MFIT_PARAMS;
+    }
+    printf("  one-column windows: %d of %d fail only the bound\n", bound_columns, config.cols);
+    check_int(solved_columns, 0, "every one-column window is degenerate");
+
+    /* Keep spans of equal information whose scaled matrix has lambda above 7.0e-5 */
+    static const int spans[][2] = {{0, 2}, {20, 2}, {40, 2}, {244, 12}};
+    for (size_t i = 0; i < sizeof spans / sizeof spans[0]; i++) {
+        for (int v = 0; v < config.rows; v++) {
+            for (int x = 0; x < config.cols; x++) {
+                int kept = x >= spans[i][0] && x < spans[i][0] + spans[i][1];
+                ring[v * config.cols + x] = kept ? mfit_ring_word(tile_word(x, v, 500, 0, 500, 1)) : 0;
+            }
+        }
+        mfit_fit_row(ring, &config, 2, NULL, &fit);
+        char what[64];
+        snprintf(what, sizeof what, "columns %d to %d solve", spans[i][0], spans[i][0] + spans[i][1] - 1);
+        check(!fit.fallback, what);
+    }
 }
 
 static void test_block(void)

@@ -29,7 +29,7 @@ module mfit_solver_context (
     output logic [191:0] results
 );
 
-    localparam int BANK_SIZE = 30;
+    localparam int BANK_SIZE = 32;
     localparam int SUMS = 27;
 
     localparam logic [31:0] SIXTEEN       = 32'h4180_0000;
@@ -37,6 +37,7 @@ module mfit_solver_context (
     localparam logic [31:0] MINUS_ZERO    = 32'h8000_0000;
     localparam logic [31:0] THREE_HALVES  = 32'h3fc0_0000;
     localparam logic [31:0] ROUNDING      = 32'h4b40_0000;
+    localparam logic [31:0] ONE           = 32'h3f80_0000;
 
     // Control state
     typedef enum logic [1:0] {
@@ -47,8 +48,8 @@ module mfit_solver_context (
 
     state_t           state;
     logic [7:0]       pc;
-    logic [29:0]      pending;
-    logic [29:0]      write_now;
+    logic [31:0]      pending;
+    logic [31:0]      write_now;
     logic             write_from_conv;
     logic             write_from_pipe1;
     logic             safe;
@@ -62,6 +63,7 @@ module mfit_solver_context (
     logic [5:0] head_b;
     logic [5:0] head_c;
     logic       head_pivot;
+    logic       head_bound;
 
     mfit_solver_program u_program (
         .index    (pc),
@@ -72,19 +74,18 @@ module mfit_solver_context (
         .mode_a   (head_mode),
         .src_b    (head_b),
         .src_c    (head_c),
-        .pivot    (head_pivot)
+        .pivot    (head_pivot),
+        .bound    (head_bound)
     );
 
     // Issue when every operand and the destination are settled. A value
     // written at the end of this cycle counts as settled, because the
     // operands are read in the next cycle.
-    function automatic logic settled(input logic [5:0] code, input logic [29:0] busy);
-        logic [31:0] busy_all;
-        busy_all = {2'b00, busy};
-        return code[5] || !busy_all[code[4:0]];
+    function automatic logic settled(input logic [5:0] code, input logic [31:0] busy);
+        return code[5] || !busy[code[4:0]];
     endfunction
 
-    logic [29:0] busy_regs;
+    logic [31:0] busy_regs;
     logic        operands_ready;
 
     assign busy_regs = pending & ~write_now;
@@ -95,9 +96,9 @@ module mfit_solver_context (
     assign request = (state == BUSY) && head_valid && operands_ready;
 
     // Program counter and scoreboard
-    logic [29:0] issue_mask;
+    logic [31:0] issue_mask;
 
-    assign issue_mask = grant ? (30'd1 << head_dst) : 30'd0;
+    assign issue_mask = grant ? (32'd1 << head_dst) : 32'd0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -109,7 +110,7 @@ module mfit_solver_context (
             if (start) begin
                 state   <= BUSY;
                 pc      <= '0;
-                pending <= {3'b000, {SUMS{1'b1}}};
+                pending <= {5'b00000, {SUMS{1'b1}}};
                 safe    <= 1'b0;
             end else begin
                 pending <= (pending & ~write_now) | issue_mask;
@@ -132,7 +133,7 @@ module mfit_solver_context (
     assign finished = (state == DONE);
 
     // Write enables, decoded one cycle ahead of the write
-    logic [29:0] write_next;
+    logic [31:0] write_next;
 
     always_comb begin
         write_next = '0;
@@ -161,9 +162,7 @@ module mfit_solver_context (
 
     // Register bank. The converted sums and the pipeline results share the
     // first 27 registers, which the scoreboard never lets both write at once.
-    // The two codes above the bank read zero, so that every 5-bit read is
-    // defined in simulation and in the netlist alike.
-    logic [31:0] bank [32];
+    logic [31:0] bank [BANK_SIZE];
     logic [31:0] pipe_data;
     logic [31:0] sum_data;
 
@@ -190,10 +189,6 @@ module mfit_solver_context (
         assign bank[r] = word;
     end
 
-    for (genvar r = BANK_SIZE; r < 32; r++) begin : g_unused
-        assign bank[r] = '0;
-    end
-
     // Read stage, one cycle after the issue
     logic       read_valid;
     logic [4:0] read_dst;
@@ -203,6 +198,7 @@ module mfit_solver_context (
     logic [5:0] read_b;
     logic [5:0] read_c;
     logic       read_pivot;
+    logic       read_bound;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -220,6 +216,7 @@ module mfit_solver_context (
         read_b     <= head_b;
         read_c     <= head_c;
         read_pivot <= head_pivot;
+        read_bound <= head_bound;
     end
 
     logic [31:0] raw_a;
@@ -272,6 +269,7 @@ module mfit_solver_context (
             6'd32:   operand_c = MINUS_ZERO;
             6'd33:   operand_c = THREE_HALVES;
             6'd34:   operand_c = ROUNDING;
+            6'd35:   operand_c = ONE;
             default: operand_c = bank[read_c[4:0]];
         endcase
     end
@@ -283,12 +281,18 @@ module mfit_solver_context (
 
     assign pivot_ok = !raw_a[31] && raw_a[30:0] > 31'h4580_0000 && raw_a[30:0] <= 31'h7f80_0000;
 
+    // Bound check, kappa < 16384.0. kappa is never below 1.0, so a set sign bit
+    // comes only with a NaN, which fails as infinity does.
+    logic bound_ok;
+
+    assign bound_ok = !raw_a[31] && raw_a[30:0] < 31'h4680_0000;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             degenerate <= 1'b0;
         end else if (start) begin
             degenerate <= 1'b0;
-        end else if (read_valid && read_pivot && !pivot_ok) begin
+        end else if (read_valid && ((read_pivot && !pivot_ok) || (read_bound && !bound_ok))) begin
             degenerate <= 1'b1;
         end
     end

@@ -32,7 +32,7 @@ for lanes in 1 3; do
 
     # Run the workload
     echo "lane_scaling: workload at $lanes lanes"
-    $sim -f "$work/bench.f" --top mfit_tb --seed 1 --threads 2 +test=workload +period_ns=0.9 >"$work/workload.log" 2>&1
+    $sim -f "$work/bench.f" --top mfit_tb --seed 1 --threads 2 +test=workload +period_ns=0.8 >"$work/workload.log" 2>&1
     status=$?
     last=$(grep -v '^- ' "$work/workload.log" | grep -v '^[[:space:]]*$' | tail -n 1)
     row_cycles=$(sed -n 's/^FIGURE row_cycles //p' "$work/workload.log")

@@ -2,6 +2,7 @@
 # Solver program and seed table generator
 
 import argparse
+import itertools
 import math
 import sys
 from fractions import Fraction
@@ -22,6 +23,12 @@ REG_Z = 21
 REG_T = 27
 REG_E = 28
 REG_Y = 29
+REG_U = 30
+REG_V = 31
+BANK_SIZE = 32
+
+# Temporaries of the bound on the inverse, taken in this order
+BOUND_POOL = (REG_U, REG_V, REG_T, REG_E, REG_Y)
 
 # Transforms of operand a
 A_PLAIN = 0
@@ -29,13 +36,13 @@ A_SEED = 1
 A_HALF = 2
 
 # Operand codes beyond the bank
-BANK_SIZE = 30
 B_SIXTEEN = 32
 B_4096 = 33
 B_SEED_SQUARE = 34
 C_MINUS_ZERO = 32
 C_THREE_HALVES = 33
 C_ROUNDING = 34
+C_ONE = 35
 
 
 def reg_a(i, k):
@@ -59,7 +66,10 @@ def sum_registers():
 
 
 class Op:
-    def __init__(self, name, dst, a, b, c, neg=False, mode=A_PLAIN, pivot=False):
+    """One operation. Before register assignment, a value of the bound is
+    named by a string in place of its register."""
+
+    def __init__(self, name, dst, a, b, c, neg=False, mode=A_PLAIN, pivot=False, bound=False):
         self.name = name
         self.dst = dst
         self.a = a
@@ -68,6 +78,7 @@ class Op:
         self.neg = neg
         self.mode = mode
         self.pivot = pivot
+        self.bound = bound
 
     def reads(self):
         regs = [self.a]
@@ -78,9 +89,104 @@ class Op:
         return regs
 
 
-def spec_program():
+class RegisterShortage(Exception):
+    pass
+
+
+def bound_row(i):
+    """f = 1 + sum of (r[i] L[i][k])^2 over k < i, or None for i = 0."""
+    ops = []
+    f = C_ONE
+    for k in range(i):
+        y = f"y{i}.{k}"
+        ops.append(Op(y, y, reg_a(i, i), reg_a(i, k), C_MINUS_ZERO))
+        ops.append(Op(f"f{i}.{k}", f"f{i}.{k}", y, y, f))
+        f = f"f{i}.{k}"
+    return ops, (f if i > 0 else None)
+
+
+def bound_column(i):
+    """g = 1 + sum of x[k]^2, pushing each x[k] into the rows below it at once."""
+    ops = []
+    partial = {k: reg_a(k, i) for k in range(i + 1, N)}
+    g = C_ONE
+    for k in range(i + 1, N):
+        x = f"x{i}.{k}"
+        ops.append(Op(x, x, partial[k], reg_a(k, k), C_MINUS_ZERO, neg=True))
+        for row in range(k + 1, N):
+            p = f"p{i}.{row}.{k}"
+            ops.append(Op(p, p, reg_a(row, k), x, partial[row]))
+            partial[row] = p
+        ops.append(Op(f"g{i}.{k}", f"g{i}.{k}", x, x, g))
+        g = f"g{i}.{k}"
+    return ops, (g if i < N - 1 else None)
+
+
+def bound_check(i, f, g):
+    ops = []
+    if f is None or g is None:
+        t = f or g
+    else:
+        t = f"kappa{i}"
+        ops.append(Op(t, t, f, g, C_MINUS_ZERO))
+    # The check only reads kappa. The product is written back to its register
+    # and never used.
+    ops.append(Op(f"bound{i}", f"bound{i}", t, B_SIXTEEN, C_MINUS_ZERO, bound=True))
+    return ops
+
+
+def assign_registers(ops):
+    """Assign registers of BOUND_POOL to the values of the bound, in program order."""
+    last_use = {}
+    for n, op in enumerate(ops):
+        for v in (op.a, op.b, op.c):
+            if isinstance(v, str):
+                last_use[v] = n
+
+    # A temporary is free for the bound once no other op touches it again
+    released = {}
+    for n, op in enumerate(ops):
+        if not isinstance(op.dst, str):
+            for r in [op.dst] + op.reads():
+                if r in BOUND_POOL:
+                    released[r] = n + 1
+    free = [r for r in BOUND_POOL if r not in released]
+
+    register = {}
+    result = []
+    for n, op in enumerate(ops):
+        free += [r for r in BOUND_POOL if released.get(r) == n]
+        if not isinstance(op.dst, str):
+            result.append(op)
+            continue
+
+        # Take over the register of an operand that dies here, the
+        # accumulator first, else the register that has been free longest
+        dying = [v for v in dict.fromkeys((op.a, op.b, op.c))
+                 if isinstance(v, str) and last_use[v] == n]
+        if dying:
+            keep = op.c if op.c in dying else dying[0]
+            dst = register[keep]
+            free += [register[v] for v in dying if v != keep]
+        elif free:
+            dst = free.pop(0)
+        else:
+            raise RegisterShortage(op.name)
+        register[op.dst] = dst
+        if op.dst not in last_use:
+            free.append(dst)
+
+        code = {v: register[v] for v in (op.a, op.b, op.c) if isinstance(v, str)}
+        result.append(Op(op.name, dst, code.get(op.a, op.a), code.get(op.b, op.b),
+                         code.get(op.c, op.c), neg=op.neg, bound=op.bound))
+    return result
+
+
+def spec_program(order):
+    """The operations of the solve, with the columns of the bound in the given order."""
     ops = []
     add = ops.append
+    f_values = {}
 
     # Factorization and forward substitution
     for j in range(N):
@@ -103,6 +209,21 @@ def spec_program():
         for i in range(j + 1, N):
             add(Op(f"z{i}.{j}", reg_z(i), reg_a(i, j), reg_z(j), reg_z(i), neg=True))
 
+        # f of row 4 needs nothing of the last pivot, so it runs ahead of the
+        # last rsqrt in the two temporaries that the rsqrt leaves free
+        if j == N - 2:
+            row_ops, f_values[j] = bound_row(j)
+            ops += row_ops
+
+    # Bound on the scaled inverse
+    for i in order:
+        column_ops, g = bound_column(i)
+        ops += column_ops
+        if i not in f_values:
+            row_ops, f_values[i] = bound_row(i)
+            ops += row_ops
+        ops += bound_check(i, f_values[i], g)
+
     # Back substitution
     for i in reversed(range(N)):
         for k in reversed(range(i + 1, N)):
@@ -113,7 +234,7 @@ def spec_program():
     for i in range(N):
         scale = B_SIXTEEN if i in (0, 3) else B_4096
         add(Op(f"f{i}", reg_z(i), reg_z(i), scale, C_ROUNDING))
-    return ops
+    return assign_registers(ops)
 
 
 def dependencies(ops):
@@ -160,24 +281,47 @@ def list_schedule(ops):
     for n in reversed(range(len(ops))):
         height[n] = max([dist + height[s] for s, dist in succs[n]], default=OP_LATENCY)
 
+    # Issue the highest ready op each cycle, the first in program order on a tie
+    waiting = [len(plist) for plist in preds]
+    ready_at = [earliest(op) for op in ops]
+    candidates = [n for n in range(len(ops)) if waiting[n] == 0]
     issue = [None] * len(ops)
     order = []
     cycle = 0
     while len(order) < len(ops):
         best = None
-        for n in range(len(ops)):
-            if issue[n] is not None or cycle < earliest(ops[n]):
+        for n in candidates:
+            if ready_at[n] > cycle:
                 continue
-            if any(issue[p] is None or issue[p] + dist > cycle for p, dist in preds[n]):
-                continue
-            if best is None or height[n] > height[best]:
+            if best is None or (height[n], -n) > (height[best], -best):
                 best = n
         if best is not None:
             issue[best] = cycle
             order.append(best)
+            candidates.remove(best)
+            for s, dist in succs[best]:
+                waiting[s] -= 1
+                ready_at[s] = max(ready_at[s], cycle + dist)
+                if waiting[s] == 0:
+                    candidates.append(s)
         cycle += 1
     finish = max(issue[n] + OP_LATENCY for n in range(len(ops)))
     return [ops[n] for n in order], finish
+
+
+def best_program():
+    """Schedule the bound's columns in every order and keep the first shortest."""
+    best = None
+    for order in itertools.permutations(range(N)):
+        try:
+            program, finish = list_schedule(spec_program(order))
+        except RegisterShortage:
+            continue
+        if best is None or finish < best[1]:
+            best = (program, finish, order)
+    if best is None:
+        raise RegisterShortage("no order of the bound's columns fits the temporaries")
+    return best
 
 
 def seed_table():
@@ -230,7 +374,7 @@ def simulate(program, starts, pipes=2):
 
 
 def write_program(path, program, finish):
-    fields = "{valid, dst, src_a, neg_a, mode_a, src_b, src_c, pivot}"
+    fields = "{valid, dst, src_a, neg_a, mode_a, src_b, src_c, pivot, bound}"
     lines = [
         "// Solver operation list",
         "// Generated by scripts/mfit_solver_gen.py, do not edit",
@@ -244,7 +388,8 @@ def write_program(path, program, finish):
         "    output logic [1:0] mode_a,",
         "    output logic [5:0] src_b,",
         "    output logic [5:0] src_c,",
-        "    output logic       pivot",
+        "    output logic       pivot,",
+        "    output logic       bound",
         ");",
         "",
         f"    // {len(program)} operations, last write {finish} cycles after the first sum",
@@ -254,7 +399,8 @@ def write_program(path, program, finish):
     for n, op in enumerate(program):
         lines.append(
             f"            8'd{n}: {fields} = {{1'b1, 5'd{op.dst}, 5'd{op.a}, 1'b{int(op.neg)}, "
-            f"2'd{op.mode}, 6'd{op.b}, 6'd{op.c}, 1'b{int(op.pivot)}}};  // {op.name}")
+            f"2'd{op.mode}, 6'd{op.b}, 6'd{op.c}, 1'b{int(op.pivot)}, 1'b{int(op.bound)}}};"
+            f"  // {op.name}")
     lines += [
         f"            default: {fields} = '0;",
         "        endcase",
@@ -325,11 +471,12 @@ def main():
     parser.add_argument("--report", action="store_true", help="print modelled latencies")
     args = parser.parse_args()
 
-    program, finish = list_schedule(spec_program())
+    program, finish, order = best_program()
     table = seed_table()
     write_program(Path(args.rtl) / "mfit_solver_program.sv", program, finish)
     write_seed(Path(args.rtl) / "mfit_rsqrt_seed.sv", table)
     print(f"program: {len(program)} operations, last write {finish} cycles after the first sum")
+    print("bound columns in the order", " ".join(str(i) for i in order))
     print("seed table:", " ".join(str(s) for s in table))
 
     if args.report:

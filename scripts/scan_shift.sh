@@ -11,8 +11,8 @@ fail() {
 }
 
 # Take the netlist, the chain record and a run name, the final layout by default
-netlist=${1:-build/mfit/final/mfit.v}
-chain_record=${2:-build/mfit/place/chains.txt}
+netlist=${1:-build/mfit_1g25/final/mfit.v}
+chain_record=${2:-build/mfit_1g25/place/chains.txt}
 name=${3:-final}
 seed=${SEED:-1}
 work=build/checks/scan/$name

@@ -29,7 +29,7 @@ done
 # Run the xcheck test, which checks every control output for unknown values once reset has acted
 mkdir -p "$log_dir"
 echo "xcheck: four-state simulation of $file_list, seed $seed"
-$sim -f "$file_list" --top mfit_tb --seed "$seed" --threads 2 +test=xcheck +seed="$seed" +period_ns=0.9 \
+$sim -f "$file_list" --top mfit_tb --seed "$seed" --threads 2 +test=xcheck +seed="$seed" +period_ns=0.8 \
     >"$log" 2>&1
 status=$?
 echo "xcheck: simulator exit status $status, log in $log"

@@ -103,16 +103,19 @@ def degenerate_window(rng):
     ixx, ixy, iyy = information(rng, len(x))
     dx, dy = motion(rng, x, y, noise=3.0)
     w = weights(rng, len(x), "random")
-    case = rng.integers(0, 4)
+    case = rng.integers(0, 5)
     if case == 0:
         w = np.where(y == int(rng.integers(-1, 2)), w, 0)  # one tile row
     elif case == 1:
         w = np.where(x == int(rng.integers(0, columns)), w, 0)  # one column
     elif case == 2:
         w = np.zeros_like(w)  # nothing usable
-    else:
+    elif case == 3:
         ixx = np.zeros_like(ixx)  # no information across x
         ixy = np.zeros_like(ixy)
+    else:
+        slope = int(rng.choice([-3, -2, -1, 1, 2, 3]))
+        w = np.where(x == int(rng.integers(0, columns)) + slope * y, w, 0)  # one slanted line
     return window_sums(x, y, dx, dy, ixx, ixy, iyy, w)
 
 

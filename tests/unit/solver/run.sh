@@ -119,15 +119,22 @@ fma_changed() {
     grep -q '^BENCH FAIL' "$work/out.txt" && ! grep -q '^BENCH PASS' "$work/out.txt"
 }
 
-# Problems from tile windows, solved by the reference model
+# Problems from tile windows, solved by the reference model. MODEL_BUILD may
+# name another build of the model to solve them with.
 vectors() {
-    make -s -C "$root/model" "$root/build/model/mfit_solve" || return 1
+    if [ -n "$MODEL_BUILD" ]; then
+        solve=$MODEL_BUILD/mfit_solve
+    else
+        make -s -C "$root/model" "$root/build/model/mfit_solve" || return 1
+        solve=$root/build/model/mfit_solve
+    fi
+    [ -x "$solve" ] || { echo "no solve program at $solve"; return 1; }
     python3 "$here/problems.py" --seed "$seed" --count "$problems" --out "$build/problems.txt" \
         --kinds "$build/kinds.txt" || return 1
-    "$root/build/model/mfit_solve" < "$build/problems.txt" > "$build/expected.txt" || return 1
+    "$solve" < "$build/problems.txt" > "$build/expected.txt" || return 1
     python3 "$here/problems.py" --out "$build/problems.txt" --expected "$build/expected.txt" \
         --vectors "$build/vectors.hex" || return 1
-    echo "reference: model/mfit_solve, $(wc -l < "$build/expected.txt") results"
+    echo "reference: $solve, $(wc -l < "$build/expected.txt") results"
     paste -d ' ' "$build/kinds.txt" "$build/expected.txt" | awk '
         { n[$1]++; d[$1] += $8; for (i = 2; i <= 7; i++) if ($i == 524287 || $i == -524288) s[$1]++ }
         END { for (k in n) printf "  %-10s %4d problems, %4d degenerate, %4d clipped fields\n",

@@ -6,7 +6,7 @@ module solver_tb;
     parameter int SLOTS = 2;
 
     localparam int MAX_PROBLEMS = 4096;
-    localparam int LATENCY_LIMIT = 350;
+    localparam int LATENCY_LIMIT = 420;
     localparam int TAKE_LIMIT = 48;
 
     logic               clk = 1'b0;

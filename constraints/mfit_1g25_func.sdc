@@ -1,15 +1,15 @@
-# MFIT scan shift mode
+# MFIT functional mode, 1.25 GHz grade
 
 # Units are ps and fF.
 
 # Clocks
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+create_clock -name clk -period 800 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
-# Every scan flop shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -32,50 +32,50 @@ set register_edge [at_mean_arrival reg_clk]
 
 # Vector link
 set vector_inputs [get_ports {vec_valid vec_data[*]}]
-set_input_delay {*}$core_edge -max 3000 $vector_inputs
+set_input_delay {*}$core_edge -max 405 $vector_inputs
 set_input_delay {*}$core_edge -min 0 $vector_inputs
-set_output_delay {*}$core_edge -max 3000 [get_ports vec_ready]
+set_output_delay {*}$core_edge -max 405 [get_ports vec_ready]
 set_output_delay {*}$core_edge -min 0 [get_ports vec_ready]
 
 # Parameter link
 set parameter_outputs [get_ports {par_valid par_data[*]}]
-set_input_delay {*}$core_edge -max 3000 [get_ports par_ready]
+set_input_delay {*}$core_edge -max 360 [get_ports par_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports par_ready]
-set_output_delay {*}$core_edge -max 3000 $parameter_outputs
+set_output_delay {*}$core_edge -max 360 $parameter_outputs
 set_output_delay {*}$core_edge -min 0 $parameter_outputs
 
 # Register port
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$register_edge -max 3000 $register_inputs
+set_input_delay {*}$register_edge -max 2000 $register_inputs
 set_input_delay {*}$register_edge -min 0 $register_inputs
-set_output_delay {*}$register_edge -max 3000 $register_outputs
+set_output_delay {*}$register_edge -max 2000 $register_outputs
 set_output_delay {*}$register_edge -min 0 $register_outputs
 
 # Scan ports, chain 15 on reg_clk and the rest on clk
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_edge -max 3000 $core_scan_inputs
+set_input_delay {*}$core_edge -max 400 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 3000 $core_scan_outputs
+set_output_delay {*}$core_edge -max 400 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set_input_delay {*}$register_edge -max 3000 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_edge -max 2500 [get_ports {scan_in[15]}]
 set_input_delay {*}$register_edge -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$register_edge -max 3000 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_edge -max 2500 [get_ports {scan_out[15]}]
 set_output_delay {*}$register_edge -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-set_input_delay {*}$core_edge -max 3000 [get_ports rst_n]
+set_input_delay {*}$core_edge -max 400 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$register_edge -max 3000 [get_ports reg_rst_n]
+set_input_delay {*}$register_edge -max 2500 [get_ports reg_rst_n]
 set_input_delay {*}$register_edge -min 0 [get_ports reg_rst_n]
 # rst_n is asynchronous and reaches only the first flop of a two-flop
-# synchronizer. Bound the path to one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer. Bound the path to one core period, half of it outside.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, because the synchronizer takes any arrival time.
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n likewise, bounded to one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# reg_rst_n likewise, bounded to one register-port period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold check on reg_rst_n, for the same reason as rst_n.
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -96,16 +96,16 @@ foreach pin [all_registers -data_pins] {
 
 # reg_clk to clk: xfer_req enters a two-flop synchronizer, and the write flag,
 # address and write data are held from before the request rises until done
-# returns. Bound every path into the core register block to one functional
-# core period, as in functional mode.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_register_block
+# returns. Bound every path into the core register block to one core period,
+# which keeps the held words ahead of the synchronized request.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_register_block
 # No hold check into the core register block, because nothing there samples
 # the held words while they change.
 set_false_path -hold -from [get_clocks reg_clk] -to $core_register_block
 # clk to reg_clk: xfer_done enters a two-flop synchronizer, and the read data
 # is held from before done rises until the request falls. Bound every path
-# into the register port to one functional core period.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $register_port_block
+# into the register port to one core period.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to $register_port_block
 # No hold check into the register port, because the read data is sampled only
 # after the synchronized done, long after it settled.
 set_false_path -hold -from [get_clocks clk] -to $register_port_block

@@ -1,11 +1,11 @@
-# MFIT sign-off configuration
+# MFIT sign-off configuration of the 1.25 GHz grade
 
-include = "signoff/mfit.limits.toml"
+include = "signoff/mfit_1g25.limits.toml"
 design = "design.json"
 
 # Build folder of the layout, which -D build=FOLDER replaces
 [vars]
-build = "build/mfit"
+build = "build/mfit_1g25"
 
 [files]
 synth = "$build/synth/mfit.v"
@@ -14,11 +14,11 @@ gds = "$build/final/mfit.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mfit_func.sdc"]
+sdc = ["constraints/mfit_1g25_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mfit_shift.sdc"]
+sdc = ["constraints/mfit_1g25_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -74,24 +74,24 @@ reason = "The read data is held from before xfer_done rises until the request fa
 
 # Committed hand-off views, each equal to the one that make views builds
 [[rebuilt]]
-committed = "views/1.0/mfit.lef"
+committed = "views/1.2/mfit.lef"
 built = "$build/views/mfit.lef"
 
 [[rebuilt]]
-committed = "views/1.0/mfit_pins.txt"
+committed = "views/1.2/mfit_pins.txt"
 built = "$build/views/mfit_pins.txt"
 
 [[rebuilt]]
-committed = "views/1.0/mfit_*.sdc"
+committed = "views/1.2/mfit_*.sdc"
 built = "$build/views/mfit_*.sdc"
 
 [[rebuilt]]
-committed = "views/1.0/mfit_*_*.lib"
+committed = "views/1.2/mfit_*_*.lib"
 built = "$build/views/mfit_*_*.lib"
 
 # IR feed points where the ISP's M8 straps cross the block's M7 straps.
 # The M8 straps of each net are taken 20 um apart, VDD at y = 10 + 20k um and VSS at y = 20 + 20k um.
-# Written by scripts/power_sources.py from the M7 straps of build/mfit/final/mfit.def.
+# Written by scripts/power_sources.py from the M7 straps of build/mfit_1g25/final/mfit.def.
 [power]
 sources.VDD = [
     ["M7", 9.18, 10.0], ["M7", 19.98, 10.0], ["M7", 30.78, 10.0], ["M7", 41.58, 10.0], ["M7", 52.38, 10.0], ["M7", 63.18, 10.0],

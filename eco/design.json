@@ -1,103 +1,0 @@
-{
-  "top": "mfit",
-  "files": [
-    "build/eco/src/rtl/mfit_acc_register.sv",
-    "build/eco/src/rtl/mfit_accumulator.sv",
-    "build/eco/src/rtl/mfit_clock_gate.sv",
-    "build/eco/src/rtl/mfit_fma.sv",
-    "build/eco/src/rtl/mfit_input.sv",
-    "build/eco/src/rtl/mfit_int_to_float.sv",
-    "build/eco/src/rtl/mfit_interp.sv",
-    "build/eco/src/rtl/mfit_lane.sv",
-    "build/eco/src/rtl/mfit_lane_register.sv",
-    "build/eco/src/rtl/mfit_leading_zeros.sv",
-    "build/eco/src/rtl/mfit_param_store.sv",
-    "build/eco/src/rtl/mfit_reg_port.sv",
-    "build/eco/src/rtl/mfit_regs.sv",
-    "build/eco/src/rtl/mfit_reset_sync.sv",
-    "build/eco/src/rtl/mfit_ring.sv",
-    "build/eco/src/rtl/mfit_rsqrt_seed.sv",
-    "build/eco/src/rtl/mfit_sequencer.sv",
-    "build/eco/src/rtl/mfit_solver.sv",
-    "build/eco/src/rtl/mfit_solver_context.sv",
-    "build/eco/src/rtl/mfit_solver_program.sv",
-    "build/eco/src/rtl/mfit_sram_256x128.sv",
-    "build/eco/src/rtl/mfit_sram_256x64.sv",
-    "build/eco/src/rtl/mfit_sync.sv",
-    "build/eco/src/rtl/mfit_weight_table.sv",
-    "build/eco/src/rtl/mfit.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.9,
-      "target_ns": 0.9
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low"
-    }
-  ],
-  "bench": {
-    "top": "mfit_tb",
-    "files": [
-      "tb/cells/ICGx1_ASAP7_75t_R.sv",
-      "tb/macros/fakeram_256x64.sv",
-      "tb/macros/fakeram_256x128.sv",
-      "build/eco/src/tb/mfit_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 12,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=geometry",
-      "+test=frames",
-      "+test=registers",
-      "+test=degenerate",
-      "+test=resets_core +seed=3",
-      "+test=resets_reg +seed=4",
-      "+test=resets_both +seed=5",
-      "+test=singular"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/mfit_model.c",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/mfit_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "lane_cycles_per_row",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
