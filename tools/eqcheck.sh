@@ -10,9 +10,9 @@ fail() {
 }
 
 # Take the netlist, a run name and the folder of synthesis stages
-netlist=${1:-build/mfit/final/mfit.v}
+netlist=${1:-${BUILD_DIR:-build/mfit_1g25}/final/mfit.v}
 name=${2:-final}
-stages=${STAGES:-build/mfit/synth/stages}
+stages=${STAGES:-${BUILD_DIR:-build/mfit_1g25}/synth/stages}
 budget=${EQ_BUDGET_S:-900}
 threads=${EQ_THREADS:-3}
 
