@@ -195,3 +195,45 @@ proc report_region_density {} {
             [format "%.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1] $cells $free $density]
     }
 }
+
+# Worst setup slack of each timing group, by the ends that define it
+proc report_timing_groups {} {
+    set groups {
+        "Vector-link input"         from {vec_valid vec_data*}
+        "vec_ready output"          to   {vec_ready}
+        "par_ready input"           from {par_ready}
+        "Parameter-link output"     to   {par_valid par_data*}
+        "Input stage"               to   {u_input*/D}
+        "Lane register to register" to   {g_lane*/D}
+        "Accumulate loop"           to   {u_accumulator.sums*/D}
+        "Solver"                    to   {u_solver*/D}
+        "Sequencer"                 to   {u_sequencer*/D}
+        "Interpolator"              to   {u_interp*/D}
+        "Register block"            to   {u_regs*/D}
+        "SRAM read"                 from {*u_macro/rd_out*}
+        "SRAM write"                to   {*u_macro/wd_in* *u_macro/addr_in* *u_macro/we_in* *u_macro/ce_in*}
+        "Clock-gate enable"         to   {*/ENA}
+    }
+    puts [format "%-27s %9s  %s" group "slack ps" endpoint]
+    foreach {title side patterns} $groups {
+        set ends {}
+        foreach pattern $patterns {
+            if {[string first / $pattern] < 0} {
+                set ends [concat $ends [get_ports -quiet $pattern]]
+            } else {
+                set ends [concat $ends [get_pins -quiet $pattern]]
+            }
+        }
+        if {[llength $ends] == 0} {
+            error "timing group $title matches nothing"
+        }
+        set paths [find_timing_paths -$side $ends -path_delay max -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts [format "%-27s %9s  %s" $title "none" "no timed path"]
+            continue
+        }
+        set path [lindex $paths 0]
+        puts [format "%-27s %9.1f  %s" $title [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}

@@ -82,9 +82,12 @@ export CTS_APPLY_NDR = root_only
 export ROUTE_ADJUSTMENT_LOW = 0.25
 export ROUTE_ADJUSTMENT_HIGH = 0.15
 
-# ECO stage, margins in ps
+# ECO stage, margins in ps. Hold at FF must keep +6 ps at sign-off, whose
+# extraction timed port paths up to 4 ps worse than the layout tool's, so
+# the clk inputs get 4 ps more in hand.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 8
+export ECO_PORT_HOLD_GUARD = 4
 
 # Finishing stage. A gap takes filler of the flavour around it, so each
 # flavour needs its own.

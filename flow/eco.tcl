@@ -28,6 +28,12 @@ if {$spef_dir ne ""} {
 }
 write_figures [file join $out_dir before.txt] $stage_start
 
+# Pad the clk inputs against sign-off's fast-corner reference
+report_input_hold "with the SDC's reference"
+set port_guard [setting ECO_PORT_HOLD_GUARD 0]
+use_signoff_hold_reference $port_guard
+report_input_hold "with sign-off's fast reference and $port_guard ps in hand"
+
 set setup_margin [setting ECO_SETUP_MARGIN 0]
 set hold_margin [setting ECO_HOLD_MARGIN 2]
 set setup_slack [worst_slack -max -corner slow]
@@ -122,6 +128,7 @@ if {$changed > 0} {
 }
 report_checks -path_delay max -scenes slow -digits 1
 report_checks -path_delay min -scenes fast -digits 1
+report_input_hold "after the ECO"
 write_figures [file join $out_dir figures.txt] $stage_start \
     [list changed_cells $changed overflow $overflow drc_violations $violations]
 puts [format "ECO done in %d s" [expr {[clock seconds] - $stage_start}]]

@@ -145,3 +145,62 @@ proc name_port_nets {} {
     }
     puts "gave $renamed port nets the names of their ports"
 }
+
+# The register that sign-off takes as the reference of a clock's port budgets
+# at one corner. Sign-off times each corner in a session of its own, so it
+# takes the register nearest that corner's mean arrival. The layout tool's
+# branch of the SDC helper ranks by the worst gap over both corners at once
+# and may take another.
+proc signoff_reference {clock corner} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict exists $found $corner]} {
+        return ""
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked {}
+    dict for {pin time} $pins {
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin $time]
+    }
+    set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    return [list [lindex $best 2] [lindex $best 1] [lindex $best 3] $mean]
+}
+
+# Inputs whose budgets count from the core clock's mean arrival
+proc core_clock_inputs {} {
+    set names {vec_valid vec_data[*] par_ready scan_en}
+    for {set chain 0} {$chain < 15} {incr chain} {
+        lappend names "scan_in\[$chain\]"
+    }
+    return [get_ports $names]
+}
+
+# Time the hold of the clk inputs on sign-off's fast-corner reference
+# register, with guard ps taken off their earliest arrival, so that the hold
+# repair pads them with that much in hand. The SDC's lines stay as they are
+# for setup and for every other path.
+proc use_signoff_hold_reference {guard} {
+    set reference [signoff_reference clk fast]
+    if {$reference eq ""} {
+        puts "no fast-corner reference found; the SDC's reference stays"
+        return ""
+    }
+    lassign $reference pin name latency mean
+    puts [format "sign-off's fast-corner reference of clk: %s, %.1f ps against a mean of %.1f ps" \
+        $name $latency $mean]
+    set_input_delay -clock clk -reference_pin $pin -min [expr {-$guard}] [core_clock_inputs]
+    return $name
+}
+
+# Worst hold slack of the paths from the clk inputs, at each corner
+proc report_input_hold {label} {
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -from [core_clock_inputs] -path_delay min -corner $corner -group_path_count 1]
+        if {[llength $paths] == 0} {
+            error "no hold path from the clk inputs at $corner"
+        }
+        set path [lindex $paths 0]
+        puts [format "%s: worst hold from the clk inputs at %s: %.1f ps (%s)" $label $corner \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
+}

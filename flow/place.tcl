@@ -44,6 +44,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 step_done "repair design" $start
 
+print_stage "timing groups before repair"
+report_timing_groups
+
 print_stage "repair timing"
 set start [clock seconds]
 repair_timing -setup
@@ -67,6 +70,7 @@ estimate_parasitics -placement
 step_done "second repair" $start
 
 print_stage "report"
+report_timing_groups
 report_design_area
 report_worst_slack -max
 report_tns
