@@ -3,8 +3,9 @@ MFIT interface
 
 This document gives what you see at the ports and registers of ``mfit``: the
 links, the register port and its register map, the resets, and the outcome
-wherever two requests meet on one register, memory or handshake. Number
-formats and the fit itself are in the *MFIT specification*.
+wherever two requests meet on one register, memory or handshake. Both speed
+grades have these ports, pins and registers. Number formats and the fit
+itself are in the *MFIT specification*.
 
 Ports
 -----
@@ -12,7 +13,7 @@ Ports
 ======================= ===== ===== ========= ======= =============================================
 Port                    Dir   Width Clock     Edge    Function
 ======================= ===== ===== ========= ======= =============================================
-clk                     in    1               west    core clock, 900 ps
+clk                     in    1               west    core clock, 900 ps, or 800 ps at 1.25 GHz
 rst_n                   in    1     clk       west    core reset, active low
 vec_valid               in    1     clk       north   vector link, tile offered
 vec_data                in    64    clk       north   vector word

@@ -3,16 +3,17 @@ MFIT specification
 
 MFIT fits a six-parameter affine motion model to every tile row of a frame of
 block-matching vectors and streams per-pixel-row parameter sets to the warper.
-It is one flat hard macro, ``mfit``, in the ASAP7 kit, clocked at 1.11 GHz
-(900 ps). The ISP instantiates it twice, once per camera pipe. Ports,
+It is one flat hard macro, ``mfit``, in the ASAP7 kit, in two speed grades
+of one function, outline and pin order: 1.11 GHz (900 ps, releases 1.0 and
+1.1) and 1.25 GHz (800 ps, release 1.2, section *1.25 GHz grade*). The ISP
+instantiates it twice, once per camera pipe. Ports,
 registers and the outcome of colliding requests are given in the interface
 document (*MFIT interface*). This document gives the function, the number
 formats, the timing budgets, the memories and the floorplan.
 
 The reference model in ``model/`` is the executable form of the sections
-*Number formats*, *Fit* and *Interpolation* for release 1.0, and the ECO
-patch of release 1.1 (section *Release 1.1*) adds step 3 of the solve to a
-copy of it. Where this text and the model of a release disagree, the model is
+*Number formats*, *Fit* and *Interpolation*, with step 3 of the solve that
+release 1.1 added (section *Release 1.1*). Where this text and the model of a release disagree, the model is
 wrong and is corrected.
 
 Data flow
@@ -394,10 +395,12 @@ the first converted sum (269 in release 1.0), and up to 411 cycles with three
 problems on the two pipelines at LANES = 3. The bench measures a solve latency
 of 344 cycles (276 in release 1.0).
 
-With two rows in flight the lanes wait whenever the solve latency exceeds a
-pass of 3C / 2 cycles, which happens below about 229 columns (184 in release
-1.0). At 256 columns no lane waits in the frame's interior, and the row
-period stays 1,536 cycles.
+With two rows in flight the lanes wait whenever the round trip of a pass
+exceeds the other row's pass of 3C / 2 cycles. The round trip is the ring
+read, the 15 lane stages and the solve latency, 1 + 15 + 344 = 360 cycles,
+so the lanes wait below about 240 columns (195 in release 1.0). At 256
+columns 25 cycles remain, no lane waits in the frame's interior, and the
+row period stays 1,536 cycles.
 
 Timing budgets
 --------------
@@ -407,18 +410,23 @@ variation on cells and nets, 10% on the SRAMs (their views are typical only),
 27 ps of setup uncertainty and 10 ps of hold uncertainty. Port delays count
 from the mean clock arrival at the registers.
 
-=============================== ========== ====================== =======================================
-Interface                       Outside    Left inside (900 ps)   Consequence
-=============================== ========== ====================== =======================================
-vec_valid, vec_data in          405 ps     468 ps                 registered on entry into the skid FIFO
-vec_ready out                   405 ps     468 ps                 straight from a flop, through the reset
-                                                                  gate and a buffer
-par_valid, par_data out         360 ps     513 ps                 straight from flops
-par_ready in                    360 ps     513 ps                 drives the load enable of the output
-                                                                  register and the FIFO pop (about 130
-                                                                  flops)
-reg_* on reg_clk (5 ns)         2.0 ns     2.97 ns                registered on both sides
-=============================== ========== ====================== =======================================
+=============================== ======== =========== =========== =======================================
+Interface                       Outside  Left inside Left inside Consequence
+                                         at 900 ps   at 800 ps
+=============================== ======== =========== =========== =======================================
+vec_valid, vec_data in          405 ps   468 ps      368 ps      registered on entry into the skid FIFO
+vec_ready out                   405 ps   468 ps      368 ps      straight from a flop, through the reset
+                                                                 gate and a buffer
+par_valid, par_data out         360 ps   513 ps      413 ps      straight from flops
+par_ready in                    360 ps   513 ps      413 ps      drives the load enable of the output
+                                                                 register and the FIFO pop (about 130
+                                                                 flops)
+reg_* on reg_clk (5 ns)         2.0 ns   2.97 ns     2.97 ns     registered on both sides
+=============================== ======== =========== =========== =======================================
+
+The other functional ports (the scan ports with scan_en held low, and
+rst_n) have half the core period outside, 450 ps at 900 ps and 400 ps at
+800 ps.
 
 The accumulate loop (a 56-bit add with clear) is one cycle. Every other long
 path is pipelined in the RTL. The clock-domain crossing of the register port
@@ -451,7 +459,7 @@ r-1 to r+2, so the input can run up to four rows ahead.
 Clocks and resets
 -----------------
 
-``clk`` (900 ps) runs the whole core. ``reg_clk`` (5 ns) runs only the register
+``clk`` (900 ps, or 800 ps in the 1.25 GHz grade) runs the whole core. ``reg_clk`` (5 ns) runs only the register
 port's handshake logic. The two are asynchronous. Register accesses cross
 with a four-phase request and done handshake through two-flop synchronizers,
 and the address, write data and read data are held stable while the handshake
@@ -504,8 +512,9 @@ North pins, west to east vec_data[0] to [63], vec_valid, vec_ready,
 
 A later change of the RTL needs a reason from a report, a review or a
 failing test, and is rebuilt through the whole flow and sign-off. Release
-1.1 is built instead as an ECO on the routed 1.0 database, as the section
-*Release 1.1* describes.
+1.1 was built instead as an ECO on the routed 1.0 database, as the section
+*Release 1.1* describes. The 1.25 GHz grade keeps the frozen outline and
+north pin order.
 
 Release 1.1
 -----------
@@ -513,11 +522,13 @@ Release 1.1
 Release 1.1 changes only the solve: step 3 and its check are new, and a
 solve whose matrix is singular is now degenerate. It is built as an ECO on
 the routed 1.0 database, so that the outline, the pins, the clock tree and
-every 1.0 cell that the change does not replace stay where 1.0 put them. The
-1.0 RTL, model and scripts are kept as they are, and ``make`` still rebuilds
-the 1.0 database. The RTL, model, testbench and unit-bench changes are the
-patch ``eco/solver_bound.patch``, which the build applies to a copy of the
-sources in ``build/eco/src``.
+every 1.0 cell that the change does not replace stay where 1.0 put them. At
+the release commit the 1.0 RTL, model and scripts are kept as they are, and
+the RTL, model, testbench and unit-bench changes are the patch
+``eco/solver_bound.patch``, which the build applies to a copy of the sources
+in ``build/eco/src``. From the 1.25 GHz grade on, the mainline carries the
+patched sources themselves, and the ECO stages stay at the release commit
+(see *MFIT releases*).
 
 In each solver context the register bank grows from 30 to 32 words, each
 behind its own clock gate. The scoreboard masks grow to 32 bits, the program
@@ -583,3 +594,132 @@ The project's own checks run on the ECO layout as on 1.0: SLVT share, both
 power ratios, gated-flop share (the new words are behind gates), operand
 isolation, scan shift through all 16 chains, the four-state run, the
 floorplan check and the equivalence of the ECO netlist with the patched RTL.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is the block of release 1.1 closed at 800 ps, so that a
+chip can take either grade without touching its floorplan. Function,
+outline, pins and pin order are those of release 1.1, and so is every limit
+but two: the core clock is 800 ps, and the SRAM power for the IR analysis
+scales with the clock to 2.25 mW (256x64) and 3.94 mW (256x128). The port
+budgets keep their values in ps, so the time left inside shrinks by the
+full 100 ps (see *Timing budgets*). The grade is built from the mainline RTL
+at LANES = 2, the lane count of release 1.1, by ``make`` into
+``build/mfit_1g25`` and signed off by ``signoff/mfit_1g25.toml``.
+
+Paths at 800 ps
+~~~~~~~~~~~~~~~
+
+The merged RTL was synthesized against the grade's SDC and placed with the
+scan flip-flops swapped in, the clock gates in place, the 5% derates and the
+setup uncertainty, at SS with ideal clocks. The table gives the worst setup
+slack of each group, before and after the placement stage's timing repair,
+next to release 1.0's routed slack at 900 ps (run 8 of the run records).
+A group's 1.0 slack less 100 ps is what the same cells would leave at 800 ps.
+
+=========================== ============ ================ ================
+Group                       1.0 routed,  Placed, before   Placed, after
+                            900 ps       repair           repair
+=========================== ============ ================ ================
+Lane register to register   +17.6        -60.8            +7.6
+Solver (FMA)                +26.6        -23.2            +11.3
+Input stage                 not reported -7.3             +14.8
+Interpolator                +41.6        -1.8             +23.9
+Accumulate loop             +79.9        +15.6            +31.7
+Vector-link input           +80.7        +77.5            +90.1
+vec_ready output            not reported +87.6            +105.9
+par_ready input             +123.1       +86.6            +83.4
+Parameter-link output       +180.2       +93.3            +136.1
+SRAM write                  +112.7       +60.1            +93.7
+SRAM read                   +199.8       +138.6           +130.8
+Clock-gate enable           +284.3       +241.8           +259.2
+=========================== ============ ================ ================
+
+All figures are in ps. Four groups start short: the lanes (the residual's
+subtract and saturation into ``u_error``), the solver's multiplier tree into
+``s2_sum`` and ``s2_c_align``, the input stage's FIFO count and the
+interpolator's product. The repair meets every group by sizing, by moving
+cells to LVT and SLVT, and by buffering the high-fanout operands of the
+lanes' multipliers. Synthesis against 800 ps already maps the multipliers
+for speed, which is why the vector link and the accumulate loop keep more
+than the 1.0 slack less 100 ps.
+
+Pipeline
+~~~~~~~~
+
+No pipeline stage is added. The worst group before repair is 60.8 ps short,
+7.6% of the period, and the placement repair closes every group with the
+SLVT share at 15.3%, against the limit of 28%. An extra stage in the lanes
+or the FMA would cost latency and flip-flops (a 144-bit register in each
+lane, or one more cycle on every dependent operation of the solve) to win
+slack that the cell choice already gives. The accumulate loop stays
+one cycle and the lanes keep their fan-in to 27 one-cycle sums, as the
+architecture has them.
+
+The unit latencies and the bench figures in cycles are therefore those of
+release 1.1:
+
+============================== ==================================
+Figure                         Value at 800 ps
+============================== ==================================
+Lane pipeline                  15 stages
+FMA                            4 stages, 5 cycles to the bank
+Accumulate loop                1 cycle
+Solve latency (bench)          344 cycles (limit 500)
+Row period at two lanes        1,536 cycles (limit 1,800)
+Lanes wait for the solve below about 240 columns at two lanes
+============================== ==================================
+
+The synthesized netlist has 88,171 cells against release 1.1's 87,852.
+The 319 added cells are the faster adder and multiplier structures that
+synthesis picks against 800 ps.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is that of release 1.0 in the same outline: the die, core,
+macro places, channels, power grid, pins and pin order are unchanged, and
+the grade's LEF equals release 1.1's. The starting utilization is 63.75%
+(the grade's synthesized cells with the scan flip-flops and the macros),
+within the 63 +- 2% of the floorplan check, and the final utilization is
+67.99%. The lanes, the accumulator and the solver stay in their three
+columns, because their worst paths are inside a unit and not between units.
+
+The clock tree keeps the 1.0 settings: SLVT buffers in three sizes with the
+largest at the root, skew bounded to 30 ps, and leaf clusters of up to 32
+sinks over 60 um. The repair after the tree builds pads hold at FF with a
+10 ps margin, and the flow's timing ECO stage on the routed database
+(``make eco``) repairs the last setup and hold misses.
+
+Hold at FF must keep at least +6 ps in both modes, the ports included, so
+that flat timing at a top can take a few ps from the block. The ECO stage
+repairs hold with scan_en free, which covers the functional and the shift
+paths together, to a margin of 8 ps. It times the clk inputs (the vector
+link, par_ready, scan_en and the 15 clk scan inputs) against the register
+that sign-off takes as the ports' reference at FF, the one nearest the mean
+clock arrival of that corner, because the layout tool's branch of the SDC
+helper may pick another register and miss the port by several ps, as
+``scan_in[14]`` did in release 1.0. These inputs get 4 ps more in hand,
+because sign-off's extraction timed such paths up to 4 ps worse than the
+layout tool's.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/mfit_1g25_func.sdc`` and ``mfit_1g25_shift.sdc`` are the
+1.11 GHz files with these changes:
+
+================================== ============ ============
+Constraint                         1.11 GHz     1.25 GHz
+================================== ============ ============
+clk period (functional mode)       900 ps       800 ps
+Scan ports and rst_n, functional   450 ps       400 ps
+Bound of rst_n                     900 ps       800 ps
+Bounds of the register-port        900 ps       800 ps
+crossing (both modes)
+================================== ============ ============
+
+The vector link (405 ps), the parameter link (360 ps), the register port
+(2.0 ns), the uncertainties, the derates and the shift mode at 10 ns are
+unchanged.
