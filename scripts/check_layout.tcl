@@ -7,7 +7,7 @@ layout_threads
 set stage     [setting CHECK_LAYOUT_STAGE eco]
 set stage_dir [file join $build $stage]
 set route_dir [file join $build route]
-set pending_file [file join $root signoff pending]
+set pending_file [file join $root tb pending]
 set failures 0
 
 proc fail {text} {
@@ -16,7 +16,8 @@ proc fail {text} {
     incr failures
 }
 
-# Read the keys of the listed misses
+# Read the keys of the listed misses. A key is matched whole, so the
+# locked row * lists no miss here.
 set pending {}
 if {![file exists $pending_file]} {
     puts "FAIL missing $pending_file"
@@ -221,7 +222,7 @@ foreach {name key text} $checks {
     } elseif {$key in $pending} {
         puts "$text: $value, listed as $key"
     } else {
-        fail "$text: $value, not listed in signoff/pending"
+        fail "$text: $value, not listed in tb/pending"
     }
 }
 
