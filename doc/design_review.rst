@@ -132,3 +132,64 @@ bound, both properties' arguments, and found no counterexample in about
 12,000 singular windows of seven families (smallest max kappa 2.26e6) and
 51,000 windows with lambda at least 7.0e-5 (largest max kappa 7,689). It did
 not see the RTL, the program or the layout.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan of the 1.25 GHz grade (the specification's section of that name)
+was reviewed by a reviewer with no part in it, who saw only the
+requirements, the grade's limits and the specification. The review worked
+the cases below with numbers from the plan and from release 1.0's run
+records in the plan. Rows G10 to G14 were fixed in the text at once. The
+others were answered by runs, whose figures are in runs 15 and 16 of the run
+records.
+
+===== ============================================================ ======== ============================================================ ==========================
+No.   Failing case                                                 Severity Fix                                                          Covered by
+===== ============================================================ ======== ============================================================ ==========================
+G1    Setup is shown at placement with ideal clocks only. The      high     The grade was taken through the clock tree, routing and the  runs 15 and 16, sign-off
+      lanes (+7.6 ps) and the solver (+11.3 ps) have less slack             ECO before release, and sign-off times it: +11.4 ps at SS.   slack
+      than the 30 ps skew bound, and losing the smallest gap                The worst path of each group is in the release run.
+      between placed and routed slack fails them.
+G2    The vector-link input leaves 368 ps inside, from which the   high     Timed by sign-off against its reference register with        sign-off slack, worst
+      clock's derate and skew are still taken. With the gap that            propagated clocks. The group's routed slack is in the        paths of the release run
+      1.0 shows between placed and routed slack, it ends near               release run's table.
+      -6.7 ps.
+G3    No pipeline stage is added, and no decision point is set     medium   The rule is written: if the routed sign-off slack of the     runs 15 and 16
+      for a routed miss. A lane stage costs 288 flops and no                lanes or the solver were below zero after the ECO, a lane
+      throughput.                                                           stage would come first and an FMA stage second. The routed
+                                                                            layout met 800 ps, so neither was added.
+G4    The one-cycle accumulate loop has +31.7 ps placed, against   medium   The loop's routed slack at sign-off is in the release run's  worst paths of the release
+      up to 30 ps of skew between the clusters of one sum.                  table. The loop cannot be pipelined.                         run
+G5    Clock-gate enables are timed against an ideal gate clock at  medium   The gates' clock pins are early in the built tree, and       sign-off slack, worst
+      placement.                                                            sign-off times the enables with propagated clocks.           paths of the release run
+G6    The SRAM paths are unproven, the 10% SRAM derate is not      medium   The SDC derates the SRAMs by 10%, and every SRAM figure is   sign-off slack, release
+      confirmed, and the SRAM figures are not marked as                     marked as an estimate in the run records and the README.     notes
+      estimates.
+G7    Hold repair repeats the approach that left scan_in[14] at    high     The ECO stage times the clk inputs against sign-off's        run 16, sign-off slack in
+      +3.5 ps in 1.0, and the plan does not cover both modes or             fast-corner reference with 4 ps more in hand and repairs     both modes
+      the port reference.                                                   hold with scan_en free to 8 ps. The first layout missed by
+                                                                            6.2 ps on scan_in[14], and the repaired one holds +8.2 ps
+                                                                            at FF in both modes.
+G8    Static IR with SRAM power up 12.5% on the same grid is not   medium   Sign-off's IR check with the scaled SRAM power.              sign-off ir
+      shown.
+G9    Both power ratios are unproven at the faster clock, and      medium   The power windows are measured on the grade's final          power windows of run 16
+      more SLVT cells raise idle power most.                                netlist at TT.
+G10   The column count below which the lanes wait leaves out the   low      The round trip counts the ring read and the 15 lane stages:  ``geometry``
+      lane pipeline: 1 + 15 + 344 = 360 cycles, about 240                   about 240 columns, 25 cycles to spare at 256.
+      columns, not 229.
+G11   Final utilization, the LEF's equality with 1.1 and the       low      Each is measured on the routed grade and recorded with the   runs 15 and 16
+      reason for the added cells are claims about stages that had           run that made it.
+      not run.
+G12   The post-route repair is called an ECO stage, while the      low      The text names the flow's timing ECO stage (``make eco``).   none
+      release section leaves the ECO stages of 1.1 at its commit.
+G13   The interface document gives the clock as 900 ps only.       low      Both clocks are given.                                       none
+G14   The lane count of the grade is not stated.                   low      LANES = 2, as in release 1.1.                                none
+===== ============================================================ ======== ============================================================ ==========================
+
+The review found consistent: the outline (36,578.30 um2 against 36,578.4),
+the starting utilization within the floorplan check's band, the port
+budgets left inside at 800 ps, the solve latency within 500 cycles, the row
+period within 1,800 cycles, the SLVT share under 28%, the scaled SRAM power
+and the ratio of the two clocks. It did not see the RTL, the scripts or the
+layout.

@@ -8,7 +8,7 @@ pins. The lanes, the accumulator and the solver take the middle and the east
 of the block. The parameter store sits in the south-east corner, and the
 parameter link leaves from the east end of the north edge. The register port,
 the clocks, the resets and the scan ports enter on the west edge below the
-tile ring.
+tile ring. Both speed grades have this floorplan.
 
 The floorplan stage (``flow/floorplan.tcl``) builds the outline, places the
 macros and pins, swaps in the scan flip-flops, and adds taps and the power
@@ -221,9 +221,10 @@ Chains  Clock   Length
 15      reg_clk 82
 ======= ======= ===============
 
-The placement stage writes the order to ``build/mfit/place/chains.txt``. A
-header line ``chain N CLOCK LENGTH scan_in[N] scan_out[N]`` opens each chain
-and is followed by its flip-flops from scan_in to scan_out, one netlist name a
+The placement stage writes the order to ``place/chains.txt`` in the build
+folder (``build/mfit_1g25`` at the head). A header line
+``chain N CLOCK LENGTH scan_in[N] scan_out[N]`` opens each chain and is
+followed by its flip-flops from scan_in to scan_out, one netlist name a
 line. The placement repair gives scan_en a buffer tree, with about 850
 buffers in 15 levels and no more than 47 loads on a net.
 
@@ -272,8 +273,9 @@ edges at 0.99 of their capacity, and the top 5% at 0.86 horizontally and
 overflow and uses 26% of the tracks.
 
 The stage writes ``mfit.odb``, ``mfit.def`` (for the early sign-off run and
-for pictures) and ``mfit.v`` to ``build/mfit/place/``, and prints the worst
-paths, the density of each region, the share of each threshold flavour and
+for pictures) and ``mfit.v`` to the build folder's ``place/``, and prints
+the worst paths, the worst slack of each timing group before and after its
+repair, the density of each region, the share of each threshold flavour and
 the levels of the scan-enable tree. ``make images`` draws ``layout.png`` and
 a placement density map, ``density.png``, into the same folder.
 

@@ -4,8 +4,42 @@ MFIT integration notes
 ``mfit`` is delivered as one hard macro for the ISP's data channel. This
 note is for you if you place it, supply it, time it at the top or test it.
 Ports, registers and resets are in the *MFIT interface*, and the floorplan
-is in *MFIT floorplan*. Where the two releases differ, a section gives
-both.
+is in *MFIT floorplan*. Where the releases or the two speed grades differ,
+a section gives each.
+
+Taking the 1.25 GHz grade
+-------------------------
+
+Release 1.2 is the block of release 1.1 closed at 800 ps. The function, the
+outline, the pins, their order and positions, the supply straps and the
+abstract are those of release 1.1: ``views/1.2/mfit.lef`` and
+``views/1.2/mfit_pins.txt`` equal ``views/mfit.lef`` and
+``views/mfit_pins.txt`` byte for byte, so a chip floorplanned for one grade
+takes the other without a change to its floorplan, pin assignment or power
+grid. You must take the grade's own:
+
+============================= ==============================================
+View                          Why it differs
+============================= ==============================================
+GDS, netlist and SPEF         a new layout of the same floorplan, synthesized
+                              and repaired for 800 ps
+``mfit_func.sdc``,            the core clock at 800 ps, the half-period ports
+``mfit_shift.sdc``            (scan ports and rst_n in functional mode) at
+                              400 ps, and the bounds of the reset and of the
+                              register-port crossing at 800 ps
+timing models (both modes,    arcs and clock insertion of the new layout
+SS, FF, TT)
+power and IR figures          the faster clock and the new cells (see the
+                              tables below, which give both grades)
+scan chains                   chains 0, 5 and 10 hold 1,136 flip-flops, the
+                              other clk chains 1,137, chain 15 holds 82
+============================= ==============================================
+
+The link budgets keep their values in ps (405, 360 and 2,000 ps), so the
+matcher and the warper must meet them at 800 ps. The core reset needs its
+four clk cycles at the faster clock, 3.2 ns. Every text view of the grade
+is in ``views/1.2/``, and ``doc/release.rst`` gives the digests of the
+others.
 
 Moving from release 1.0 to 1.1
 -------------------------------
@@ -86,7 +120,20 @@ VDD    1.00% (7.0 mV)              2.00% (14.0 mV)                 67%
 VSS    1.06% (7.4 mV)              1.94% (13.6 mV)                 65%
 ====== =========================== =============================== ==========
 
-These figures come from the sign-off run of the release 1.0 layout (run 7),
+The 1.25 GHz grade drops more, because its SRAMs are charged 2.25 and
+3.94 mW instead of 2.0 and 3.5 mW and its cells switch faster:
+
+====== =========================== =============================== ==========
+Net    Block drop, 1.25 GHz        Left for your grid at the       Share of
+       (sign-off)                  feed points                     the limit
+====== =========================== =============================== ==========
+VDD    1.26% (8.85 mV)             1.74% (12.2 mV)                 42%
+VSS    1.56% (10.9 mV)             1.44% (10.1 mV)                 52%
+====== =========================== =============================== ==========
+
+These come from the whole sign-off of the grade (run 16), with the feed
+points above. The 1.11 GHz figures come from the sign-off run of the release
+1.0 layout (run 7),
 and the whole sign-off run of release 1.1 (run 11) read the same drops to
 the hundredth of a percent: 1.0014% (7.01 mV) on VDD and 1.0613% (7.43 mV)
 on VSS. The grid and supply pins of 1.1 are those of 1.0, and its standard
@@ -111,6 +158,19 @@ idle      3.36 mW          3.44 mW          31.18 mW         34.62 mW
 preview   10.99 mW         11.38 mW         31.20 mW         42.58 mW
 ========= ================ ================ ================ ================
 
+At 800 ps the 1.25 GHz grade draws, on the same windows:
+
+========= ================ ================ ================
+Window    Standard cells   Ten SRAMs        Sum
+          (measured)       (estimate)       (estimate)
+========= ================ ================ ================
+full      43.85 mW         34.98 mW         78.83 mW
+idle      4.25 mW          34.91 mW         39.16 mW
+preview   12.36 mW         34.94 mW         47.30 mW
+========= ================ ================ ================
+
+Its ratios are 9.69% (idle) and 28.18% (preview) of full load (run 16).
+
 The standard-cell figures come from a gate-level simulation of the final
 netlist with extracted parasitics, without glitch power, and their ratios
 (idle 8.26% and preview 27.03% of full load in 1.0, 8.26% and 27.31% in
@@ -123,9 +183,11 @@ take the SRAM part as the abstracts' figure, not as a measurement.
 Clocks and constraints
 ----------------------
 
-clk (900 ps) and reg_clk (5 ns) are asynchronous to each other. Time them
+clk (900 ps, or 800 ps in the 1.25 GHz grade) and reg_clk (5 ns) are
+asynchronous to each other. Time them
 as unrelated at the top, as the block does, and give the macro's ports the
-budgets of ``constraints/mfit_func.sdc``: the vector link's inputs arrive
+budgets of ``constraints/mfit_func.sdc`` (at the release 1.1 commit; the
+grade's are below): the vector link's inputs arrive
 405 ps after clk, the parameter link's outputs must leave 360 ps before the
 next edge, and the register port gets 2.0 ns each way on reg_clk. The
 budgets count from the mean clock arrival at the block's registers. The
@@ -137,6 +199,12 @@ the 128 flip-flops of the solver's new bank words see clk up to 348 ps at SS
 (232 ps at FF), behind the clock buffers of their new gates. In shift
 mode (``constraints/mfit_shift.sdc``) both clocks have a period of 10 ns and
 every port gets 3.0 ns each way on the clock of its chain.
+
+In the 1.25 GHz grade the budgets keep their values in ps, from
+``constraints/mfit_1g25_func.sdc`` and ``mfit_1g25_shift.sdc``, and the
+block's tree delays clk by 275 ps on average at SS, with register arrivals
+of 275.9 to 309.4 ps at SS and 178.1 to 204.0 ps at FF with the late derate
+(the clock report of run 16).
 
 Resets
 ------
@@ -201,8 +269,9 @@ To enter shift mode:
 4. Drive each scan_in within 3.0 ns after the rising edge of its chain's
    clock. Each scan_out settles at least 3.0 ns before the next rising edge
    and holds past it, so you can sample it on that edge. These are the port
-   budgets of ``constraints/mfit_shift.sdc``, counted from the mean clock
-   arrival at the registers as in functional mode.
+   budgets of the shift-mode SDC (``constraints/mfit_1g25_shift.sdc`` at the
+   head), counted from the mean clock arrival at the registers as in
+   functional mode.
 5. Shift 1,201 clk edges to load or unload every core chain (1,128 in
    release 1.0) and 82 reg_clk edges for chain 15. Extra edges only shift
    further.
@@ -228,10 +297,12 @@ so ignore it there.
 Hand-off views
 --------------
 
-``make views`` writes the views of the finished macro into
-``build/mfit/views/`` after the GDS stage, and checks each one. The text
-views are also committed in ``views/``, and sign-off holds them equal to the
-ones it rebuilds.
+``make views`` writes the views of the finished macro into its build
+folder's ``views/`` after the GDS stage (``build/mfit_1g25/views/`` for the
+1.25 GHz grade at the head), and checks each one. The text views are also
+committed, release 1.1's in ``views/``, release 1.0's in ``views/1.0/`` and
+the grade's in ``views/1.2/``, and sign-off holds them equal to the ones it
+rebuilds. The files have the same names in each.
 
 =========================== =========================================================
 File                        Contents

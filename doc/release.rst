@@ -1,6 +1,86 @@
 MFIT releases
 =============
 
+Each release is a commit of this repository. The head builds the 1.25 GHz
+grade (release 1.2) and only that. Releases 1.0 and 1.1 build from their own
+release commits with the installed tools. Check one out in a worktree of its
+own and build it there:
+
+.. code-block:: text
+
+   git worktree add ../mfit-1.1 b721eb8
+   cd ../mfit-1.1
+   make eco-views          # release 1.1: the 1.0 layout, then the ECO on it
+
+For release 1.0 use commit 4a3da4c and ``make views``. Each build writes
+``SHA256SUMS`` into its views folder (``build/mfit_eco/views/`` and
+``build/mfit/views/``), to compare with the tables below. Run 14 of the run
+records rebuilt both releases this way, from fresh clones, with every digest
+and text view equal.
+
+Sign-off of those commits is not run again. Its lock check compares a
+checkout with today's lock, which holds release 1.1's bench and the grade's
+limits, so on commit b721eb8 ``signoff lock`` fails on
+``tb/mfit_tb.sv`` and ``signoff/mfit_1g25.limits.toml``. Their sign-off
+records are runs 10 and 12.
+
+Release 1.2
+-----------
+
+Release 1.2 of the ``mfit`` macro is the 1.25 GHz grade: the function of
+release 1.1 closed at 800 ps in the same outline, with the same pins and pin
+order, built by ``make views`` from the mainline and signed off by
+``signoff/mfit_1g25.toml`` against the grade's locked limits. It is a new
+layout of the 1.0 floorplan, not an ECO, and adds no pipeline stage, so its
+latencies in cycles are those of release 1.1. The specification's section
+*1.25 GHz grade* has the plan, and runs 15 and 16 of the run records the
+closure.
+
+The text views are committed in ``views/1.2/``. The LEF and the pin order
+equal release 1.1's byte for byte (``diff views/mfit.lef views/1.2/mfit.lef``
+prints nothing). The GDS, the final netlist and the SPEF files stay in the
+build folder (``build/mfit_1g25/views/``), with these digests in
+``SHA256SUMS``:
+
+================= ==================================================================== ==========
+File              SHA-256                                                              Committed
+================= ==================================================================== ==========
+``mfit.gds``      ``5dd793bfe3b7e8ecbf3bbb2277a68657d4058813912b7fa872f100dee40614c6`` no
+``mfit.v``        ``2d881dde7bff23f7a63ae87de74e8fddfc74ebd154df0ed8ba75a6553d531d8c`` no
+``mfit_SS.spef``  ``0a5ff708519434632e5fc7fb219b8c3046414e6fa6558ad86cfc4db0c5d5f270`` no
+``mfit_FF.spef``  the same as ``mfit_SS.spef``                                         no
+``mfit_TT.spef``  the same as ``mfit_SS.spef``                                         no
+``mfit.lef``      the same as release 1.1, held by sign-off's rebuilt check            ``views/1.2/``
+``mfit_pins.txt`` the same as release 1.1, held by sign-off's rebuilt check            ``views/1.2/``
+``mfit_*.sdc``    held by sign-off's rebuilt check (both modes)                        ``views/1.2/``
+``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.2/``
+================= ==================================================================== ==========
+
+The whole sign-off with ``--record`` of run 16 ended in SIGNOFF PASS
+(29 checks passed; frozen, antenna, levels, faults and record not
+applicable), and every project check passed on the same layout. Two builds
+of the grade from the same inputs, in two build folders, gave the same
+digests and text views.
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup at SS has +11.4 ps, less than release 1.1's +17.7 ps, and 22.7% of
+  the cells are SLVT (12.5% in 1.1), within the limit of 28%.
+- Hold at FF is +8.2 ps in both modes. The clk inputs are repaired against
+  the register that sign-off takes as their reference at FF, which the flow
+  finds by the same rule; a change of that rule in sign-off would need the
+  repair to follow.
+- Sign-off's drc check ran on a draw of 80 of the die's 400 windows. Its
+  draw favours windows with more signal wires, so covering all 400 by
+  seeds is out of reach (run 14). The project runs the flow's deck on the
+  other windows itself, outside sign-off.
+- At two lanes the lanes wait for the solve below about 240 columns.
+- The limits of release 1.0 and 1.1 below that concern the SRAM models,
+  glitch power, the kappa[2] and kappa[5] checks and the timing models'
+  crossing bounds hold for 1.2 as well.
+
+
 Release 1.1
 -----------
 

@@ -615,26 +615,32 @@ The merged RTL was synthesized against the grade's SDC and placed with the
 scan flip-flops swapped in, the clock gates in place, the 5% derates and the
 setup uncertainty, at SS with ideal clocks. The table gives the worst setup
 slack of each group, before and after the placement stage's timing repair,
-next to release 1.0's routed slack at 900 ps (run 8 of the run records).
+next to release 1.0's routed slack at 900 ps (run 8 of the run records) and
+the grade's routed slack as sign-off times it, with the clock tree built,
+extracted wires and the ECO done. Every group of the routed grade is met,
+and the worst is the lanes' at +11.4 ps. The worst-paths tables of the run
+records have no group of their own for the input stage and vec_ready, and
+sign-off meets every endpoint, those included.
 A group's 1.0 slack less 100 ps is what the same cells would leave at 800 ps.
 
-=========================== ============ ================ ================
-Group                       1.0 routed,  Placed, before   Placed, after
-                            900 ps       repair           repair
-=========================== ============ ================ ================
-Lane register to register   +17.6        -60.8            +7.6
-Solver (FMA)                +26.6        -23.2            +11.3
-Input stage                 not reported -7.3             +14.8
-Interpolator                +41.6        -1.8             +23.9
-Accumulate loop             +79.9        +15.6            +31.7
-Vector-link input           +80.7        +77.5            +90.1
-vec_ready output            not reported +87.6            +105.9
-par_ready input             +123.1       +86.6            +83.4
-Parameter-link output       +180.2       +93.3            +136.1
-SRAM write                  +112.7       +60.1            +93.7
-SRAM read                   +199.8       +138.6           +130.8
-Clock-gate enable           +284.3       +241.8           +259.2
-=========================== ============ ================ ================
+=========================== ============ ============ ============ ============
+Group                       1.0 routed,  Placed,      Placed,      Routed,
+                            900 ps       before       after        sign-off
+                                         repair       repair       (run 16)
+=========================== ============ ============ ============ ============
+Lane register to register   +17.6        -60.8        +7.6         +11.4
+Solver (FMA)                +26.6        -23.2        +11.3        +13.8
+Input stage                 not reported -7.3         +14.8        not reported
+Interpolator                +41.6        -1.8         +23.9        +29.0
+Accumulate loop             +79.9        +15.6        +31.7        +49.0
+Vector-link input           +80.7        +77.5        +90.1        +39.4
+vec_ready output            not reported +87.6        +105.9       not reported
+par_ready input             +123.1       +86.6        +83.4        +83.1
+Parameter-link output       +180.2       +93.3        +136.1       +173.7
+SRAM write                  +112.7       +60.1        +93.7        +88.8
+SRAM read                   +199.8       +138.6       +130.8       +138.8
+Clock-gate enable           +284.3       +241.8       +259.2       +140.8
+=========================== ============ ============ ============ ============
 
 All figures are in ps. Four groups start short: the lanes (the residual's
 subtract and saturation into ``u_error``), the solver's multiplier tree into
@@ -650,7 +656,10 @@ Pipeline
 
 No pipeline stage is added. The worst group before repair is 60.8 ps short,
 7.6% of the period, and the placement repair closes every group with the
-SLVT share at 15.3%, against the limit of 28%. An extra stage in the lanes
+SLVT share at 16.0%, against the limit of 28%. The routed layout keeps
+every group met with 22.7% SLVT cells. Had the lanes or the solver been
+short at sign-off after the ECO, a register stage in the lanes would have
+come first, since it costs no throughput, and an FMA stage second. An extra stage in the lanes
 or the FMA would cost latency and flip-flops (a 144-bit register in each
 lane, or one more cycle on every dependent operation of the solve) to win
 slack that the cell choice already gives. The accumulate loop stays

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8 and 10 to 12) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8, 10 to 12, 15 and 16) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -24,6 +24,10 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
 11  eco                     8b4c1c0        gds    100398 +17.7  0           +8.1    2     0        24,010
 12  release-1.1             b721eb8        gds    100398 +17.7  0           +8.1    2     0        24,010
 13  drc-windows             b721eb8        n/a    n/a    n/a    n/a         n/a     n/a   0        n/a
+14  release-rebuilds        4a3da4c,       gds    n/a    n/a    n/a         n/a     n/a   0        n/a
+                            b721eb8
+15  grade-first-layout      ef33754        gds    103745 +11.4  0           -6.2    0     0        24,295
+16  grade-closure           353b6d8        gds    103787 +11.4  0           +8.2    0     0        24,298
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -39,3 +43,8 @@ on the layout of commit 22e4b27, and its last section on that of run 7).
 Runs 10 and 12 rebuild the layouts of runs 7 and 11 on clean checkouts of
 the release commits and sign them off again; they change nothing in them. Run 13 runs
 sign-off's DRC on four more draws of windows of the layout of run 12.
+
+Run 14 rebuilds releases 1.0 and 1.1 from their release commits and shows
+why sign-off's DRC draws can't reach every window. Runs 15 and
+16 are the 1.25 GHz grade at 800 ps: setup is against 800 ps there, and
+against 900 ps in the rows above.
