@@ -56,11 +56,13 @@ File              SHA-256                                                       
 ``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.2/``
 ================= ==================================================================== ==========
 
-The whole sign-off with ``--record`` of run 16 ended in SIGNOFF PASS
-(29 checks passed; frozen, antenna, levels, faults and record not
-applicable), and every project check passed on the same layout. Two builds
-of the grade from the same inputs, in two build folders, gave the same
-digests and text views.
+Release 1.2 is commit 543964b. Two clean checkouts of it, for ``make
+signoff`` and for ``signoff run signoff/mfit_1g25.toml --release`` (run
+18), built these digests and the committed text views byte for byte, and
+both ended in SIGNOFF PASS, with every project check passed in ``make
+signoff``. The whole sign-off with ``--record`` of run 16, on a working tree
+with the same layout inputs, had written the figures that the release run
+repeated.
 
 Known limits of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,10 +73,12 @@ Known limits of release 1.2
   the register that sign-off takes as their reference at FF, which the flow
   finds by the same rule; a change of that rule in sign-off would need the
   repair to follow.
-- Sign-off's drc check ran on a draw of 80 of the die's 400 windows. Its
-  draw favours windows with more signal wires, so covering all 400 by
-  seeds is out of reach (run 14). The project runs the flow's deck on the
-  other windows itself, outside sign-off.
+- Sign-off's drc check ran on three draws of the die's 400 windows (175
+  windows), each with no marker in a judged rule. Its draw favours windows
+  with more signal wires, so covering all 400 by seeds is out of reach
+  (run 14). The project's own script ran the flow's deck on the other 225
+  windows with no marker outside the stock rules (run 17), and it checks no
+  spacing between an SRAM pin and a wire.
 - At two lanes the lanes wait for the solve below about 240 columns.
 - The limits of release 1.0 and 1.1 below that concern the SRAM models,
   glitch power, the kappa[2] and kappa[5] checks and the timing models'
@@ -136,10 +140,11 @@ Known limits of release 1.1
   wait for the solve below about 229 columns (184 in release 1.0).
 - Placement is not frozen: the repair of the copied cones resized 1.0 cells
   on the paths into them, and legalizing moved 518 of the 1.0 cells.
-- DRC ran on 228 of the die's 400 windows: the release run's draw and four
-  more (run 13), each with no marker in a judged rule. The markers of rules
-  that stock blocks also break are not judged, and 172 windows were not
-  run.
+- Sign-off's DRC ran on 279 of the die's 400 windows: the release run's
+  draw and eight more (runs 13 and 17), each with no marker in a judged
+  rule. The project's own script ran the flow's deck on the other 121 with
+  no marker outside the stock rules (run 17). The markers of rules that
+  stock blocks also break are not judged.
 - The limits of release 1.0 below that concern the SRAM models, glitch
   power and the timing models' crossing bounds hold for 1.1 as well.
 

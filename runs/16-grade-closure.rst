@@ -123,6 +123,14 @@ scaled by 1.125 and the faster clock, and its worst point is the clock
 buffer of an SRAM, as in 1.1. Every timing and power figure that touches an
 SRAM rests on the macros' typical-only abstracts and is an estimate.
 
+The grade's LEF and pin order equal release 1.1's, which the committed
+views show:
+
+.. code-block:: text
+
+   $ diff views/mfit.lef views/1.2/mfit.lef && diff views/mfit_pins.txt views/1.2/mfit_pins.txt && echo same
+   same
+
 What changed and what it gained
 -------------------------------
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8, 10 to 12, 15 and 16) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8, 10 to 12, 15, 16 and 18) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -28,6 +28,9 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
                             b721eb8
 15  grade-first-layout      ef33754        gds    103745 +11.4  0           -6.2    0     0        24,295
 16  grade-closure           353b6d8        gds    103787 +11.4  0           +8.2    0     0        24,298
+17  drc-every-window        b721eb8,       n/a    n/a    n/a    n/a         n/a     n/a   0        n/a
+                            543964b
+18  release-1.2             543964b        gds    103787 +11.4  0           +8.2    0     0        24,298
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -46,5 +49,7 @@ sign-off's DRC on four more draws of windows of the layout of run 12.
 
 Run 14 rebuilds releases 1.0 and 1.1 from their release commits and shows
 why sign-off's DRC draws can't reach every window. Runs 15 and
-16 are the 1.25 GHz grade at 800 ps: setup is against 800 ps there, and
-against 900 ps in the rows above.
+16 are the 1.25 GHz grade at 800 ps: setup is against 800 ps there and in
+run 18, and against 900 ps in the rows above. Run 17 takes DRC to every
+window of the 1.1 and 1.2 layouts, and run 18 rebuilds the layout of run 16
+on clean checkouts of the release commit and signs it off again.
