@@ -3,7 +3,8 @@
 # (signoff/mfit.limits.toml), so that a chip can take either grade. Every
 # other limit is the 1.11 GHz grade's, the port budgets in ps included. The
 # SRAM power for IR analysis scales with the clock (2.0 and 3.5 mW at
-# 1.11 GHz).
+# 1.11 GHz). Release 1.3 adds a ceiling on the power over the bench's
+# workload at TT.
 kind = "block"
 kit = "asap7"
 cells = 160000
@@ -98,3 +99,9 @@ max = 500
 [[goal]]
 figure = "die_area_um2"
 max = 36578.4
+
+# Power recovery: the power over the bench's workload at TT, SRAM abstracts
+# included, at most three quarters of release 1.2's 89.34 mW
+[[goal]]
+figure = "power_mw"
+max = 67.0
