@@ -63,7 +63,11 @@ module mfit_param_store (
     assign rr_ready = ~(wr_valid & (wr_bank == rr_bank)) & ~(pr_valid & (pr_bank == rr_bank))
                     & ~(ir_valid & (ir_bank == rr_bank));
 
-    // Drive the macros
+    // Drive the macros, each clocked only in the cycles that read or write
+    // it. The gate takes the same enable as the macro, so a stopped clock
+    // drops only edges that the macro would ignore, and its read data holds.
+    logic [1:0] bank_clk;
+
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         assign bank_enable[bank] = wr_grant[bank] | pr_grant[bank] | ir_grant[bank] | rr_grant[bank];
 
@@ -79,8 +83,15 @@ module mfit_param_store (
             end
         end
 
+        mfit_clock_gate u_sram_gate (
+            .clk        (clk),
+            .enable     (bank_enable[bank]),
+            .test_enable(scan_en),
+            .gated_clk  (bank_clk[bank])
+        );
+
         mfit_sram_256x128 u_sram (
-            .clk         (clk),
+            .clk         (bank_clk[bank]),
             .chip_enable (bank_enable[bank]),
             .write_enable(wr_grant[bank]),
             .address     (bank_address[bank]),

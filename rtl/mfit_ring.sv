@@ -46,13 +46,26 @@ module mfit_ring #(
     // Reads win the bank
     assign wr_ready = ~read_hit[wr_col[2:0]];
 
-    // Macros
+    // Macros, each clocked only in the cycles that read or write it. The
+    // gate takes the same enable as the macro, so a stopped clock drops
+    // only edges that the macro would ignore, and its read data holds.
     logic [BANKS-1:0][63:0] bank_data;
+    logic [BANKS-1:0]       bank_enable;
+    logic [BANKS-1:0]       bank_clk;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+        assign bank_enable[bank] = read_hit[bank] | write_select[bank];
+
+        mfit_clock_gate u_sram_gate (
+            .clk        (clk),
+            .enable     (bank_enable[bank]),
+            .test_enable(scan_en),
+            .gated_clk  (bank_clk[bank])
+        );
+
         mfit_sram_256x64 u_sram (
-            .clk         (clk),
-            .chip_enable (read_hit[bank] | write_select[bank]),
+            .clk         (bank_clk[bank]),
+            .chip_enable (bank_enable[bank]),
             .write_enable(write_select[bank]),
             .address     (read_hit[bank] ? read_address[bank] : write_address),
             .write_data  (wr_data),
