@@ -78,6 +78,9 @@ export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_APPLY_NDR = root_only
 
+# Clock gate of each SRAM, beside its clock pin
+export SRAM_GATE_CELL = ICGx5_ASAP7_75t_SL
+
 # Routing stage
 export ROUTE_ADJUSTMENT_LOW = 0.25
 export ROUTE_ADJUSTMENT_HIGH = 0.15

@@ -79,20 +79,45 @@ foreach port [[block] getBTerms] {
 }
 detailed_placement
 
-# Take the SRAM clock pins off the clock net, so that the tree builder puts
+# Take the SRAM clock gates off the clock net, so that the tree builder puts
 # them on the register tree later instead of on a macro tree of their own.
-print_stage "SRAM clock pins"
-set sram_pins {}
+# Each gate drives one SRAM clock pin alone, and moves beside that pin. The
+# synthesized ICGx1 took 190 ps and a 387 ps slew into the 25 fF pin at SS,
+# so the gate is sized up to drive it as the leaf buffers drive theirs.
+proc pin_location {pin} {
+    lassign [$pin getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+print_stage "SRAM clock gates"
+set sram_gates {}
+set sram_gate_master [[ord::get_db] findMaster [setting SRAM_GATE_CELL ICGx5_ASAP7_75t_SL]]
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin [$inst findITerm clk]
-    set clock_net [$pin getNet]
-    $pin disconnect
-    lappend sram_pins $pin
-    puts "  [$inst getName] off [$clock_net getName]"
+    set sram_clock [[$inst findITerm clk] getNet]
+    set gate [[$sram_clock getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$sram_clock getITerms]] != 2} {
+        error "[$inst getName]: its clock comes from [$gate getName], not from a clock gate of its own"
+    }
+    $gate swapMaster $sram_gate_master
+    set gate_pin [$gate findITerm CLK]
+    set clock_net [$gate_pin getNet]
+    $gate_pin disconnect
+    set box [$inst getBBox]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set halo [expr {round($macro_halo * [[block] getDbUnitsPerMicron])}]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $x $y
+    lappend sram_gates $gate_pin
+    puts "  [$gate getName] off [$clock_net getName], beside [$inst getName]"
 }
+detailed_placement
 
 print_stage "clock tree"
 set start [clock seconds]
@@ -140,16 +165,11 @@ proc has_register_clock {net} {
     return 0
 }
 
-proc pin_location {pin} {
-    lassign [$pin getAvgXY] found x y
-    return [list [microns $x] [microns $y]]
-}
-
-# Hang each SRAM on the tree net that feeds the nearest leaf buffer, through
-# a buffer of its own beside the pin. The buffer stands level with the leaf
-# buffers, so the SRAM is clocked about when its registers are, and its
-# 25 fF pin stays off the leaf nets.
-print_stage "SRAMs on the register tree"
+# Hang each SRAM clock gate on the tree net that feeds the nearest leaf
+# buffer. The gate stands level with the leaf buffers, so the SRAM is
+# clocked about when its registers are, and its 25 fF pin stays off the
+# leaf nets.
+print_stage "SRAM clock gates on the register tree"
 set feeder_nets {}
 foreach level [tree_levels clk] {
     foreach net $level {
@@ -165,8 +185,7 @@ foreach level [tree_levels clk] {
 if {[llength $feeder_nets] == 0} {
     error "no leaf buffer of the clk tree found"
 }
-set index 0
-foreach pin $sram_pins {
+foreach pin $sram_gates {
     lassign [pin_location $pin] x y
     set best ""
     set best_distance 1e9
@@ -179,10 +198,7 @@ foreach pin $sram_pins {
         }
     }
     $pin connect $best
-    set buffer [insert_buffer -buffer_cell $tree_buffer -load_pins [list [get_pins -of_objects [get_cells [[$pin getInst] getName]] -filter "name == clk"]] \
-        -location [list $x $y] -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
     puts [format "  %-44s on %-24s %6.1f um from its leaf" [[$pin getInst] getName] [$best getName] $best_distance]
-    incr index
 }
 detailed_placement
 
