@@ -20,7 +20,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: all cases model test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
         power-windows clock-report images layout-images views update-views signoff project-checks ci ci-steps tool-commands \
-        worst-paths power-breakdown isolation unit
+        worst-paths power-breakdown isolation unit sram-access
 
 all: place
 
@@ -177,6 +177,10 @@ check-gating: final
 power-windows: final
 	ACTIVITY_SIM=tools/activity_sim.sh python3 scripts/power_windows.py
 	python3 scripts/power_breakdown.py
+
+# Access rate and expected power of each SRAM by workload window, on the RTL
+sram-access:
+	scripts/sram_access.sh
 
 # Power by unit from the last power-windows run
 power-breakdown:

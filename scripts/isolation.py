@@ -150,7 +150,7 @@ def main():
             tops += ",mfit_isolation_force"
         gate_list = os.path.join(OUT, "gate.f")
         windows.write_gate_list(gate_list, models, extra)
-        plusargs = ["+test=registers", "+case=" + case]
+        plusargs = ["+test=registers", "+case=" + case, windows.PERIOD_ARGUMENT]
 
         # Find the phase edges in a whole run
         say("isolation case on %s" % os.path.relpath(windows.NETLIST, ROOT))

@@ -31,6 +31,8 @@ SDC = os.path.join(FINAL, "mfit.sdc")
 SPEF = os.path.join(OUT, "mfit.spef")
 TT_SDC = os.path.join(OUT, "mfit_tt.sdc")
 CLOCK_PS = round(1000 * json.load(open(os.path.join(ROOT, "design.json")))["clocks"][0]["period_ns"])
+PERIOD_ARGUMENT = "+period_ns=%g" % (CLOCK_PS / 1000.0)
+LIMITS = os.path.join(ROOT, "signoff", "mfit_1g25.limits.toml")
 BENCH_TOP = "mfit_tb"
 START_TOP = "mfit_activity_start"
 TOPS = BENCH_TOP + "," + START_TOP
@@ -304,7 +306,7 @@ def measure():
     # Find the window edges in a whole workload run on the final netlist
     say("workload run on the final netlist for the window edges")
     edge_log = os.path.join(OUT, "gate_workload.log")
-    code = subprocess.call([ACTIVITY_SIM, gate_list, TOPS, edge_log, "-", "-", "-", "-", "+test=workload"],
+    code = subprocess.call([ACTIVITY_SIM, gate_list, TOPS, edge_log, "-", "-", "-", "-", "+test=workload", PERIOD_ARGUMENT],
                            cwd=ROOT)
     edges = figures(edge_log)
     if code != 0 or "BENCH PASS" not in open(edge_log).read():
@@ -325,7 +327,7 @@ def measure():
         jobs.append(Job("simulation " + window,
                         [ACTIVITY_SIM, gate_list, TOPS, os.path.join(OUT, "gate_%s.log" % window),
                          os.path.join(OUT, "%s_nets.saif" % window), DUT_SCOPE, str(start), str(end),
-                         "+test=workload"],
+                         "+test=workload", PERIOD_ARGUMENT],
                         os.path.join(OUT, "gate_%s.job.log" % window)))
     jobs.append(Job("extraction", [OPENROAD, "-no_init", "-exit", os.path.join(ROOT, "scripts", "power_extract.tcl")],
                     os.path.join(OUT, "extract.log"),
@@ -392,6 +394,16 @@ def unknown_time(net_saif):
     return share, ["%s %.3f%%" % (unit, 100.0 * value / (nets * recorded)) for unit, value in worst]
 
 
+def fixed_sram_mw():
+    import tomllib
+    with open(need(LIMITS), "rb") as limits:
+        each = tomllib.load(limits).get("power", {}).get("macro_mw", {})
+    masters = re.findall(r"^ (fakeram_256x\d+) ", open(NETLIST).read(), re.M)
+    if not each or not masters or any(master not in each for master in masters):
+        raise Failure("no fixed SRAM power in %s for every SRAM of the netlist" % LIMITS)
+    return sum(each[master] for master in masters)
+
+
 def provenance():
     digest = hashlib.sha256(open(NETLIST, "rb").read()).hexdigest()[:12]
     try:
@@ -432,7 +444,8 @@ def report():
         lines.append("%-8s %10.1f-%10.1f %9.3f %9.3f %9.3f %13.3f %14.3f %14.3f" % (
             window, start, end, 1e3 * cells["internal"], 1e3 * cells["switching"], 1e3 * cells["leakage"],
             1e3 * cells["total"], 1e3 * sram, 1e3 * (cells["total"] + sram)))
-    lines.append("The SRAM figures are estimates from the typical-only abstracts and stay out of the ratios.")
+    lines.append("The SRAM figures are estimates from the typical-only abstracts, counting the clock edges "
+                 "that reach each macro. The ratios of the cells leave them out, those of the block include them.")
     lines.append("")
 
     # Judge the unknown time before the ratios, which count it as no activity
@@ -452,6 +465,24 @@ def report():
         ratio = 100.0 * rows[window][0]["total"] / full
         failed |= ratio > limit
         lines.append("%s/full %.2f%% is %s %g%%" % (window, ratio, "above" if ratio > limit else "within", limit))
+
+    # Whole block, with the SRAM estimate from the edges at each macro clock
+    block_full = full + rows["full"][1]
+    for window, limit in (("idle", IDLE_LIMIT), ("preview", PREVIEW_LIMIT)):
+        ratio = 100.0 * (rows[window][0]["total"] + rows[window][1]) / block_full
+        failed |= ratio > limit
+        lines.append("block %s/full %.2f%% (estimate) is %s %g%%" % (
+            window, ratio, "above" if ratio > limit else "within", limit))
+
+    # The limits also charge each SRAM a fixed power for the IR analysis,
+    # which sign-off's power figure includes. Show the ratios with it too.
+    fixed = fixed_sram_mw()
+    lines.append("with the limits' fixed SRAM power of %.2f mW added, as sign-off's power figure has it, "
+                 "idle/full is %.2f%% and preview/full %.2f%% (estimate, not judged)" % (
+                     fixed, 100.0 * (1e3 * (rows["idle"][0]["total"] + rows["idle"][1]) + fixed)
+                     / (1e3 * block_full + fixed),
+                     100.0 * (1e3 * (rows["preview"][0]["total"] + rows["preview"][1]) + fixed)
+                     / (1e3 * block_full + fixed)))
     print("\n".join(lines))
     with open(os.path.join(OUT, "summary.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
