@@ -90,18 +90,96 @@ foreach clock_name {clk reg_clk} {
     }
 }
 
+# Worst slack over a set of pins, in ps
+proc worst_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc mean_late_arrival {pins corner} {
+    set values {}
+    foreach pin $pins {
+        set arrival [rising_arrival $pin $corner clk]
+        if {[llength $arrival] == 2} {
+            lappend values [lindex $arrival 1]
+        }
+    }
+    if {[llength $values] == 0} {
+        return nan
+    }
+    return [lindex [summary $values] 1]
+}
+
+# Compare each SRAM's clock with the registers around it
+puts "timing the SRAMs against their registers"
+lappend lines "" [format "%-34s %7s %8s %8s %8s %8s %8s %8s" \
+    sram clk_ss drivers takers setup_in setup_out hold_in_ss hold_in_ff]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set drivers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            continue
+        }
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"] {
+            lappend drivers $clock_pin
+        }
+    }
+    set endpoints [get_fanout -from $outputs -endpoints_only -flat]
+    set takers {}
+    foreach pin $endpoints {
+        foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "name == CLK"] {
+            lappend takers $clock_pin
+        }
+    }
+    set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
+    set clock_ss [lindex [rising_arrival $clock_pin slow clk] 1]
+    set setup_in [worst_slack $inputs slack_max]
+    set setup_out [worst_slack $endpoints slack_max]
+    set hold_in_ss 1e9
+    set hold_in_ff 1e9
+    foreach pin $inputs {
+        with_output_to_variable text {report_checks -path_delay min -scene slow -to $pin -format end -digits 2}
+        if {[regexp {(-?[0-9.]+)\s+\(?(MET|VIOLATED)} $text -> slack]} {
+            set hold_in_ss [expr {min($hold_in_ss, $slack)}]
+        }
+        with_output_to_variable text {report_checks -path_delay min -scene fast -to $pin -format end -digits 2}
+        if {[regexp {(-?[0-9.]+)\s+\(?(MET|VIOLATED)} $text -> slack]} {
+            set hold_in_ff [expr {min($hold_in_ff, $slack)}]
+        }
+    }
+    lappend lines [format "%-34s %7.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+        [string map {u_param_store store u_ring ring .u_sram.u_macro ""} $name] $clock_ss \
+        [mean_late_arrival $drivers slow] [mean_late_arrival $takers slow] $setup_in $setup_out $hold_in_ss $hold_in_ff]
+}
+lappend lines "clk_ss is the late arrival at the SRAM's clock pin at SS, drivers and takers the mean late arrival" \
+    "at the registers that drive its inputs and take its read data, setup_in and hold_in the worst slack at its" \
+    "inputs, setup_out the worst slack at the endpoints that its read data reaches, over every path there (ps)"
+
 # Count the cells of the tree
 set tree_buffers 0
-set sram_buffers 0
+set sram_gates 0
 foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[string match clkbuf_* $name]} {
+    if {[string match clkbuf_* [$inst getName]]} {
         incr tree_buffers
-    } elseif {[string match sram_clock_buffer_* $name]} {
-        incr sram_buffers
     }
 }
-lappend lines "" "tree buffers $tree_buffers, SRAM clock buffers $sram_buffers"
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $macro -filter "name == clk"]] \
+        -filter "direction == output"]
+    if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr sram_gates
+    }
+}
+lappend lines "" "tree buffers $tree_buffers, SRAMs behind a clock gate of their own $sram_gates"
 lappend lines "late_skew is the spread of late arrivals, skew_ocv the latest late arrival less the earliest early one (ps)"
 
 set out [open $report_file w]
