@@ -128,9 +128,9 @@ views: gds
 	cd $(VIEWS) && sha256sum $(VIEW_SUMS) > SHA256SUMS
 	$(PNR) flow/check_views.tcl
 
-# Copy the text views of the built layout into views/1.2/ for committing
+# Copy the text views of the built layout into views/1.3/ for committing
 update-views: views
-	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/1.2/
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/1.3/
 
 # Constraints, macros, supplies, routes and slack of the repaired layout
 check-layout: eco
@@ -149,9 +149,9 @@ xcheck:
 random-start:
 	tools/random_start_sim.sh
 
-# Unit benches of the lane, solver, sequencer, solve latency, register block
-# and interpolator
-UNITS = lane solver sequencer latency store
+# Unit benches of the lane, solver, sequencer, solve latency, register block,
+# interpolator, parameter store and tile ring
+UNITS = lane solver sequencer latency store ring
 unit:
 	@failed=""; \
 	for unit in $(UNITS); do \

@@ -80,6 +80,27 @@ verilated() {
     [ "$status" -eq 0 ] && grep -q '^PASS' "$work/out.txt"
 }
 
+# Break a copy of the store with one sed script and expect the named check of
+# the store bench to fail
+fault() {
+    name=$1
+    script=$2
+    expected=$3
+    work=$build/mutant/$name
+    mkdir -p "$work"
+    sed "$script" "$rtl/mfit_param_store.sv" > "$work/mfit_param_store.sv"
+    if cmp -s "$work/mfit_param_store.sv" "$rtl/mfit_param_store.sv"; then
+        echo "the line to change was not found"
+        return 1
+    fi
+    diff "$rtl/mfit_param_store.sv" "$work/mfit_param_store.sv"
+    sed -e "s|^../../../rtl/mfit_param_store.sv|$work/mfit_param_store.sv|" -e "s|^\.\./\.\./\.\./|$root/|" \
+        -e "s|^tb_param_store.sv|$here/tb_param_store.sv|" "$here/param_store.f" > "$work/param_store.f"
+    "$root/tools/unit_sim.sh" "$work" "$work/param_store.f" tb_param_store 1 CYCLES=6000 > "$work/out.txt" 2>&1
+    cat "$work/out.txt"
+    ! grep -q '^PASS' "$work/out.txt" && grep -q "^check $expected: [1-9]" "$work/out.txt"
+}
+
 synth() {
     "$root/tools/unit_synth.sh" "$build/synth_$1" "$2" "$here/unit.sdc" "" \
         "$rtl/mfit_clock_gate.sv" "$rtl/mfit_sync.sv" "$rtl/$2.sv" | tee "$build/synth_$1.txt"
@@ -134,10 +155,36 @@ for seed in 13 14; do
     check "regs_reset_traffic_seed$seed" regs reset_traffic "$seed" ACCESSES=100
 done
 
+# Parameter store against the store model, with its macro clocks gated
+for seed in 1 2 3; do
+    check "param_store_seed$seed" sim param_store "$seed"
+done
+check param_store_busy sim param_store 4 REQUEST_PERCENT=80
+check param_store_quiet sim param_store 5 REQUEST_PERCENT=10
+check param_store_long_holds sim param_store 6 CYCLES=30000 GAP_MAX=2000 HOLD_MAX=1500
+
 # The same benches in Verilator
 check verilator_interp verilated interp -GFRAMES=5 -GMAX_ROWS=20 -GBOUNDARY_STALL=3000 -GREADY_PERCENT=60 \
     -GCONTENTION=30 -GRESET_FRAME=2
 check verilator_regs verilated regs -GTEST='"all"'
+check verilator_param_store verilated param_store
+
+# Faults in the store's clock gating that the store bench must catch
+bank_gate='/u_sram_gate/,/);/'
+check fault_write_clock_lost fault write_clock_lost \
+    "$bank_gate s/\.enable     (bank_enable\[bank\])/.enable     (pr_grant[bank] | ir_grant[bank] | rr_grant[bank])/" \
+    "read data"
+check fault_late_enable fault late_enable \
+    "s/^\( *\)assign bank_enable\[bank\] = .*/&\n\1logic late_enable;/
+     s/^\( *\)logic late_enable;/&\n\1always_ff @(posedge clk) late_enable <= bank_enable[bank];/M
+     $bank_gate s/\.enable     (bank_enable\[bank\])/.enable     (late_enable)/" "read data"
+check fault_free_clock fault free_clock "$bank_gate s/\.enable     (bank_enable\[bank\])/.enable     (1'b1)/" \
+    "gated clock"
+check fault_no_test_enable fault no_test_enable "$bank_gate s/\.test_enable(scan_en)/.test_enable(1'b0)/" \
+    "gated clock"
+check fault_macro_reread fault macro_reread \
+    "$bank_gate s/\.enable     (bank_enable\[bank\])/.enable     (1'b1)/
+     s/\.chip_enable (bank_enable\[bank\])/.chip_enable (1'b1)/" "macro output hold"
 
 if [ "$1" = "--synth" ]; then
     check synth_interp synth interp mfit_interp
