@@ -5,7 +5,8 @@ MFIT fits a six-parameter affine motion model to every tile row of a frame of
 block-matching vectors and streams per-pixel-row parameter sets to the warper.
 It is one flat hard macro, ``mfit``, in the ASAP7 kit, in two speed grades
 of one function, outline and pin order: 1.11 GHz (900 ps, releases 1.0 and
-1.1) and 1.25 GHz (800 ps, release 1.2, section *1.25 GHz grade*). The ISP
+1.1) and 1.25 GHz (800 ps, release 1.2, section *1.25 GHz grade*, and release
+1.3, which gates the SRAM clocks, section *Memory clock gating*). The ISP
 instantiates it twice, once per camera pipe. Ports,
 registers and the outcome of colliding requests are given in the interface
 document (*MFIT interface*). This document gives the function, the number
@@ -732,3 +733,113 @@ crossing (both modes)
 The vector link (405 ps), the parameter link (360 ps), the register port
 (2.0 ns), the uncertainties, the derates and the shift mode at 10 ns are
 unchanged.
+
+Memory clock gating
+-------------------
+
+Release 1.3 is the 1.25 GHz grade with the clock of each SRAM gated by its
+accesses. Function, outline, pins, pin order and timing limits are those of
+release 1.2. The SRAM abstracts charge 1.345 pJ on each transition of a
+macro's clock pin whether the macro is enabled or not, so the ten ungated
+macros drew 33.6 mW at 800 ps in every window, idle included, against
+48.4 mW for all standard cells at full load. Release 1.3 adds a limit on the
+power over the bench's workload at TT, at most 67.0 mW, which is three
+quarters of release 1.2's 89.34 mW. Note that this figure includes a fixed
+2.25 mW for each 256x64 macro and 3.94 mW for each 256x128 macro (25.88 mW
+in all), which the limits charge for the IR analysis and which no change of
+the design can lower.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each macro takes its clock through its own ``mfit_clock_gate``, whose enable
+is the macro's chip enable and whose test enable is ``scan_en``:
+
+=================== ===================================== ===================
+Macro               Gate enable (= chip enable)           Driven from
+=================== ===================================== ===================
+Ring bank b         ``read_hit[b] | write_select[b]``     rd_valid, rd_row and
+                                                          rd_col of the
+                                                          sequencer, wr_valid
+                                                          and wr_col of the
+                                                          input stage
+Parameter-store     OR of the four grants of bank b       the four requests
+bank b                                                    (solver write, prior,
+                                                          interpolator,
+                                                          register read)
+=================== ===================================== ===================
+
+The enables are combinational from registers, as the chip enables were, and
+are not computed a stage ahead as the other gates' enables are. A register
+stage would cost a cycle of read latency at every macro. The gate's latch
+is transparent while ``clk`` is low, so the enable must arrive before the
+rising edge at the gate, less the gate's setup. The gate is clocked from
+the net that feeds the leaf buffers, about one leaf buffer (30 ps at SS)
+before the registers that launch the enable, and the enable's path is the
+chip enable's path to the macro pin. At the placement stage, with ideal
+clocks, the worst gate enable had +106.4 ps against +140.6 ps at the
+macro's chip-enable pin.
+
+A stopped clock drops only edges in which the macro's chip enable is low,
+and on such an edge the macro neither reads nor writes. The function is
+therefore that of release 1.2 cycle for cycle. The read register of a macro
+loads only on an enabled edge, so its read data holds while the clock is
+stopped, as it did without the gate. No logic relies on that: the lanes
+take ring data in the cycle after the read, and the sequencer, the
+interpolator and the register block take parameter-store data in the
+``rvalid`` cycle.
+
+In scan shift ``scan_en`` opens every SRAM gate, so the macros are clocked
+in every shift cycle as they were in release 1.2. In capture the gates
+follow their enables. Reset needs no term of its own: the requests are
+cleared by the reset, so the gates stay closed during it, and the first
+access after a reset opens its gate in that same cycle, because the latch
+follows the enable through the low phase before the edge.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.2, with each SRAM's gate standing where
+the SRAM's clock buffer stood:
+
+#. Before the tree is built, each gate is taken off ``clk`` and placed beside
+   its macro's clock pin, just outside the 2 um halo on the pin edge. The
+   gate is sized to ICGx5 in SLVT, because the synthesized ICGx1 took
+   190 ps with a 387 ps slew into the 25 fF clock pin at SS.
+#. The tree is built over the registers and the other gates.
+#. Each gate is hung on the net that feeds the nearest leaf buffer, level
+   with the leaf buffers, so that the macro is clocked about when its
+   registers are.
+
+``make clock-report`` compares each SRAM's clock with the registers that
+drive its inputs and take its read data. On the first gated layout the ring
+banks are clocked 30 to 36 ps after those registers at SS, and the
+parameter-store banks within 3 ps of them. The later clock helps the SRAM
+write paths and costs the read paths and hold into the macro pins, which the
+tree stage's repair pads at FF. Equivalence is proved on the netlist with
+the gates in, since the RTL instantiates them.
+
+Expected power
+~~~~~~~~~~~~~~
+
+``make sram-access`` counts the enabled cycles of each macro over the
+workload on the RTL and the edges at its clock pin, which are equal. The
+SRAM figures below are estimates from the typical-only abstracts. The cells'
+figures are those of the first gated layout.
+
+========= ============ ============ ============= ============ ============
+Window    Ring bank    Store bank   SRAMs, gated  SRAMs,       Cells, mW
+          access rate  access rate  mW (est.)     ungated mW
+========= ============ ============ ============= ============ ============
+full      25.9%        0 to 0.13%   8.25          34.91        48.40
+idle      0            0            1.29          34.91        3.84
+preview   7.7%         0.06, 0.13%  3.39          34.91        13.06
+========= ============ ============ ============= ============ ============
+
+The gated SRAM figures are 6.97, 0 and 2.07 mW of clock energy plus
+1.29 mW of leakage. Over the whole workload the ten macros then come to
+about 5 mW from their abstracts plus the fixed 25.88 mW, so sign-off's
+figure is expected near 60 mW against the limit of 67.0 mW. The whole
+block's idle ratio is then about 9% and its preview ratio about 29%, under
+15% and 45%.
+

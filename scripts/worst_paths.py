@@ -23,6 +23,7 @@ SCAN_IN = r"/SI$"
 SRAM_OUT = r"\.u_macro/rd_out\[\d+\]$"
 SRAM_IN = r"\.u_macro/(addr_in\[\d+\]|wd_in\[\d+\]|we_in|ce_in)$"
 GATE_ENABLE = r"\.u_icg/ENA$"
+SRAM_GATE_ENABLE = r"\.u_sram_gate\.u_icg/ENA$"
 REGISTER_PORT_SIDE = r"^(reg_[a-z_]+(\[\d+\])?|u_reg_port\..*|u_reg_reset\..*)$"
 
 
@@ -67,6 +68,9 @@ GROUPS = [
     Group("sram_read", "SRAM read", "func", "SS", "max", start=SRAM_OUT),
     Group("sram_write", "SRAM write", "func", "SS", "max", end=SRAM_IN),
     Group("gate_enable", "Clock-gate enable", "func", "SS", "max", end=GATE_ENABLE),
+    Group("sram_gate_enable", "SRAM clock-gate enable", "func", "SS", "max", end=SRAM_GATE_ENABLE),
+    Group("sram_hold", "Hold into the SRAMs", "func", "FF", "min", end=SRAM_IN),
+    Group("sram_gate_hold", "Hold at the SRAM clock gates", "func", "FF", "min", end=SRAM_GATE_ENABLE),
     Group("func_hold", "Hold in func", "func", "FF", "min", scan=True),
     Group("shift_setup", "Setup in shift", "shift", "SS", "max", scan=True),
     Group("shift_hold", "Hold in shift", "shift", "FF", "min", scan=True),
