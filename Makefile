@@ -177,6 +177,12 @@ check-gating: final
 power-windows: final
 	ACTIVITY_SIM=tools/activity_sim.sh python3 scripts/power_windows.py
 	python3 scripts/power_breakdown.py
+	set -e; for corner in TT SS; do \
+	    POWER_DEF=$(BUILD)/final/mfit.def LEAKAGE_CORNER=$$corner openroad -no_init -exit scripts/power_leakage.tcl \
+	        > $(BUILD)/power/leakage_$$corner.log 2>&1 || { tail $(BUILD)/power/leakage_$$corner.log; exit 1; }; \
+	    grep '^LEAKAGE' $(BUILD)/power/leakage_$$corner.log; \
+	    grep -c '^LEAKAGE' $(BUILD)/power/leakage_$$corner.log | grep -qx 5; \
+	done
 
 # Access rate and expected power of each SRAM by workload window, on the RTL
 sram-access:
