@@ -193,3 +193,59 @@ budgets left inside at 800 ps, the solve latency within 500 cycles, the row
 period within 1,800 cycles, the SLVT share under 28%, the scaled SRAM power
 and the ratio of the two clocks. It did not see the RTL, the scripts or the
 layout.
+
+Review of the memory clock gating
+---------------------------------
+
+The plan of release 1.3 (the specification's section *Memory clock gating*)
+was reviewed by a reviewer with no part in it, from the requirements, the
+limits and the plan, with the RTL, the clock-tree script and the first gated
+layout to hand. The reviewer worked the cases of the plan: a ring bank's
+enable against the gate's setup, read data after a read with the clock
+stopped, a read and a write on one bank, hold at FF into the SRAM pins and
+at the gates, the SRAM read and write paths with the new skew, the first
+access after each reset, scan shift and capture, equivalence through the
+gates, IR drop with the gates beside the macros, and the power goal against
+the workload's access rate.
+
+===== ============================================================ ======== ============================================================ ==========================
+No.   Failing case                                                 Severity Fix                                                          Covered by
+===== ============================================================ ======== ============================================================ ==========================
+M1    The scan shift simulation cannot load the gated netlist:     medium   The shift simulation gives every clock-gate cell of the      ``make scan-shift``, run
+      the tree stage swaps the SRAM gates to ICGx5 in SLVT, which           netlist the testbench's gate model, and its testbench        19
+      has no simulation model there. Nothing else checks the                counts the clock edges at each SRAM: every SRAM must take
+      gates' test enables, since sign-off's netlist checks and              one in every shift cycle. With one gate's test enable tied
+      equivalence hold scan_en at 0.                                        low in a copy of the netlist, the check fails on that SRAM.
+M2    The plan says the later SRAM clock helps the write paths.    low      The text gives sign-off's routed figures and says that the   sign-off slack, worst
+      On the layout the tree stage pads hold into the late ring             padding costs more than the skew gives back. Every SRAM      paths of run 19
+      banks, and the padded paths lose more at SS than the skew             path keeps more than four times the lanes' margin, so the
+      gives: the worst SRAM write falls from +88.8 to about                 gates stay level with the leaf buffers.
+      +50 ps, and the gate enables share the padded nets.
+M3    The whole block's ratios leave out the limits' fixed SRAM    low      The plan defines both pairs of ratios. The cells' ratios     ``make power-windows``
+      power. Counted, idle is 37.6% and preview 51.2% of full,              are the requirement's, the block's count the SRAMs'
+      over 15% and 45%, and the plan does not say which                    edge-counted estimate, and the ratios with the fixed power
+      definition the build judges.                                          are printed and not judged, with the reason.
+M4    The expected-power table gives 8.25 and 3.39 mW while its    low      The table takes the power windows' figures (8.32, 1.29 and   ``make power-windows``
+      text adds to 8.26 and 3.36. The difference is the energy              3.39 mW), and the text says that they include the data
+      of the SRAMs' data pins.                                              pins' energy.
+M5    The enable table names rd_row, which reaches only the        low      The table lists exactly the signals that enter each enable,  none
+      address, and calls wr_valid a register, which is logic;               and the store skew is given as measured.
+      the store banks are clocked 4.8 ps after their read-data
+      registers, not within 3 ps.
+M6    A sign-off run of the gated layout fails on the record,      low      The grade's figures are recorded again on the gated layout   the record run of run 19
+      which still holds release 1.2's 89.34 mW.                             by a run with --record.
+===== ============================================================ ======== ============================================================ ==========================
+
+The review found no fault in the function or the timing. It found
+consistent: every gate enable met at SS (worst +78.9 ps on the layout
+tool's extraction, +84.0 ps at sign-off); no consumer uses SRAM read data
+after the cycle that follows the read; a read and a write on one bank give
+the winner's enable, as in release 1.2; every enable is low during each
+reset and the first access after one opens its gate; hold at FF into the
+SRAMs at +14.8 ps or more and at the gates at +76 ps or more; the gate
+outputs' slew about 61 ps at SS; equivalence of the final netlist with
+scan_en at 0; IR drop of 1.21% on VDD and 1.30% on VSS; the power goal met
+with 7.87 mW to spare on the bench's workload; the SLVT share at 20.7% and
+the gated-flop share at 96.6%. It did not simulate the resets, and the path
+from scan_en to the gates' test enables is timed in neither mode, as for
+every other clock gate.

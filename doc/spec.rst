@@ -755,22 +755,25 @@ Gates and enables
 Each macro takes its clock through its own ``mfit_clock_gate``, whose enable
 is the macro's chip enable and whose test enable is ``scan_en``:
 
-=================== ===================================== ===================
-Macro               Gate enable (= chip enable)           Driven from
-=================== ===================================== ===================
-Ring bank b         ``read_hit[b] | write_select[b]``     rd_valid, rd_row and
-                                                          rd_col of the
+=================== ===================================== ======================
+Macro               Gate enable (= chip enable)           Signals that enter it
+=================== ===================================== ======================
+Ring bank b         ``read_hit[b] | write_select[b]``     rd_valid and
+                                                          rd_col[2:0] of the
                                                           sequencer, wr_valid
-                                                          and wr_col of the
-                                                          input stage
-Parameter-store     OR of the four grants of bank b       the four requests
-bank b                                                    (solver write, prior,
+                                                          and wr_col[2:0] of
+                                                          the input stage
+Parameter-store     OR of the four grants of bank b       the four requests and
+bank b                                                    their bank bits
+                                                          (solver write, prior,
                                                           interpolator,
                                                           register read)
-=================== ===================================== ===================
+=================== ===================================== ======================
 
-The enables are combinational from registers, as the chip enables were, and
-are not computed a stage ahead as the other gates' enables are. A register
+The enables are combinational logic of registers, as the chip enables were,
+and are not computed a stage ahead as the other gates' enables are. The
+input stage's wr_valid is itself logic (a fill or a FIFO head write, allowed
+by a row compare). A register
 stage would cost a cycle of read latency at every macro. The gate's latch
 is transparent while ``clk`` is low, so the enable must arrive before the
 rising edge at the gate, less the gate's setup. The gate is clocked from
@@ -778,7 +781,9 @@ the net that feeds the leaf buffers, about one leaf buffer (30 ps at SS)
 before the registers that launch the enable, and the enable's path is the
 chip enable's path to the macro pin. At the placement stage, with ideal
 clocks, the worst gate enable had +106.4 ps against +140.6 ps at the
-macro's chip-enable pin.
+macro's chip-enable pin. On the first gated layout sign-off times the worst
+gate enable at +84.0 ps (ring bank 5, from the input stage), and hold at the
+gates at FF at +76.7 ps.
 
 A stopped clock drops only edges in which the macro's chip enable is low,
 and on such an edge the macro neither reads nor writes. The function is
@@ -814,32 +819,58 @@ the SRAM's clock buffer stood:
 ``make clock-report`` compares each SRAM's clock with the registers that
 drive its inputs and take its read data. On the first gated layout the ring
 banks are clocked 30 to 36 ps after those registers at SS, and the
-parameter-store banks within 3 ps of them. The later clock helps the SRAM
-write paths and costs the read paths and hold into the macro pins, which the
-tree stage's repair pads at FF. Equivalence is proved on the netlist with
-the gates in, since the RTL instantiates them.
+parameter-store banks up to 5 ps after them. The later clock costs hold into
+the macro pins, which the tree stage's repair pads at FF, and the padding
+costs setup at SS more than the skew gives back. Sign-off times the paths of
+the first gated layout as follows, against release 1.2:
+
+============================== ============ ============
+Path (sign-off)                Release 1.2  Gated layout
+============================== ============ ============
+SRAM write, setup at SS        +88.8        +56.1
+SRAM read, setup at SS         +138.8       +118.2
+SRAM gate enable, setup at SS  none         +84.0
+Hold into the SRAMs at FF      +8.2         +12.3
+Hold at the SRAM gates at FF   none         +76.7
+Worst setup (lanes) at SS      +11.4        +13.0
+============================== ============ ============
+
+All figures are in ps and rest on the SRAMs' typical-only abstracts with the
+10% derate. Every SRAM path keeps more than four times the lanes' margin, so
+the gates were not hung a level higher in the tree to win back the padding.
+Equivalence is proved on the netlist with the gates in, since the RTL
+instantiates them. The tree stage swaps the gate cell to ICGx5, which the
+equivalence check compares as a clock gate like the synthesized ICGx1.
 
 Expected power
 ~~~~~~~~~~~~~~
 
 ``make sram-access`` counts the enabled cycles of each macro over the
 workload on the RTL and the edges at its clock pin, which are equal. The
-SRAM figures below are estimates from the typical-only abstracts. The cells'
-figures are those of the first gated layout.
+SRAM figures below are estimates from the typical-only abstracts, taken by
+the power windows of the first gated layout, which count the clock edges
+that reach each macro and the small energy of its other pins (about
+0.07 mW at full load). The cells' figures come from the same run.
 
 ========= ============ ============ ============= ============ ============
 Window    Ring bank    Store bank   SRAMs, gated  SRAMs,       Cells, mW
           access rate  access rate  mW (est.)     ungated mW
 ========= ============ ============ ============= ============ ============
-full      25.9%        0 to 0.13%   8.25          34.91        48.40
+full      25.9%        0 to 0.13%   8.32          34.98        48.40
 idle      0            0            1.29          34.91        3.84
-preview   7.7%         0.06, 0.13%  3.39          34.91        13.06
+preview   7.7%         0.06, 0.13%  3.39          34.94        13.06
 ========= ============ ============ ============= ============ ============
 
-The gated SRAM figures are 6.97, 0 and 2.07 mW of clock energy plus
-1.29 mW of leakage. Over the whole workload the ten macros then come to
-about 5 mW from their abstracts plus the fixed 25.88 mW, so sign-off's
-figure is expected near 60 mW against the limit of 67.0 mW. The whole
-block's idle ratio is then about 9% and its preview ratio about 29%, under
-15% and 45%.
+The gated SRAM figures hold 1.29 mW of leakage. Over the whole workload
+sign-off counts 28.03 mW in the cells, 5.22 mW from the SRAM abstracts and
+the fixed 25.88 mW, 59.13 mW in all against the limit of 67.0 mW. The limit
+holds for the workload's mix of windows: at sustained full load the block
+draws about 82.6 mW with the fixed SRAM power, so the limit holds while
+at most about 70% of the time is at full load.
 
+The power windows judge two pairs of ratios. The cells' ratios (7.94% and
+26.97%) are the requirement's. The whole block's ratios count the cells and
+the SRAMs' edge-counted estimate, without the limits' fixed SRAM power, and
+are 9.05% and 28.99%, against the same 15% and 45%. With the fixed 25.88 mW
+counted as well they would be 37.6% and 51.2%, which the power windows
+print but do not judge, because that power does not follow the workload.

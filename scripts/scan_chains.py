@@ -72,7 +72,19 @@ def main():
             for position in range(len(chains[number]["flops"]), longest):
                 include.write(f"assign chain_state[{number}][{position}] = 1'b0;\n")
 
-    print(f"scan_chains: {len(chains)} chains, {len(listed)} flops, longest {longest}")
+    # Count the clock edges at every SRAM, which scan_en must clock in shift
+    with open(args.netlist) as netlist:
+        srams = re.findall(r"^\s*fakeram_\w+\s+\\(\S+)\s", netlist.read(), re.M)
+    if not srams:
+        sys.exit(f"scan_chains: no SRAM instance in {args.netlist}")
+    with open(f"{args.out_dir}/scan_srams.svh", "w") as include:
+        include.write(f"localparam int SRAMS = {len(srams)};\n")
+        include.write(f"localparam string SRAM_NAME [SRAMS] = '{{{', '.join(chr(34) + name + chr(34) for name in srams)}}};\n")
+        include.write("int sram_edges [SRAMS];\n")
+        for index, name in enumerate(srams):
+            include.write(f"always @(posedge dut.\\{name} .clk) sram_edges[{index}]++;\n")
+
+    print(f"scan_chains: {len(chains)} chains, {len(listed)} flops, longest {longest}, {len(srams)} SRAMs")
 
 
 if __name__ == "__main__":

@@ -33,6 +33,15 @@ tools/cell_models.sh "$work/cells.v" || fail "no cell models"
 sed -n 's/^ *\(TAPCELL\|FILLER\|DECAP\)\([A-Za-z0-9_]*\) .*/\1\2/p' "$netlist" | sort -u |
     awk '{ print "module " $1 "; endmodule" }' >"$work/physical.v"
 echo "scan_shift: $(wc -l <"$work/physical.v") physical-only cell types get empty models"
+
+# Give every other clock-gate cell of the netlist the testbench's gate model,
+# since the Liberty models leave clock gates out and the size and flavour
+# do not change the function
+sed -n 's/^ *\(ICG[A-Za-z0-9_]*\) .*/\1/p' "$netlist" | sort -u | grep -vx ICGx1_ASAP7_75t_R |
+    while read -r cell; do
+        sed "s/\bICGx1_ASAP7_75t_R\b/$cell/" tb/cells/ICGx1_ASAP7_75t_R.sv
+    done >"$work/gates.v"
+echo "scan_shift: $(grep -c '^module' "$work/gates.v") more clock-gate cell types take the testbench's gate model"
 echo "scan_shift: chains of $chain_record on $netlist"
 python3 scripts/scan_chains.py "$chain_record" "$netlist" "$work" || fail "the chain record does not fit the netlist"
 
@@ -42,6 +51,7 @@ cat >"$work/files.f" <<EOF
 $root/$work/cells.v
 $root/$work/physical.v
 $root/tb/cells/ICGx1_ASAP7_75t_R.sv
+$root/$work/gates.v
 $root/tb/macros/fakeram_256x64.sv
 $root/tb/macros/fakeram_256x128.sv
 $(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
@@ -71,7 +81,7 @@ echo "scan_shift: simulator exit status $status after $(( $(date +%s) - start ))
 
 # Judge the log
 grep '^ERROR' "$log" | head -n 24
-grep '^chain ' "$log"
+grep -E '^(chain|sram) ' "$log"
 last=$(grep -E '^SCAN (PASS|FAIL)' "$log" | tail -n 1)
 [ -n "$last" ] || { tail -n 20 "$log"; fail "the testbench gave no verdict"; }
 echo "scan_shift: $last"

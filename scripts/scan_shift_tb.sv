@@ -46,6 +46,7 @@ module scan_shift_tb;
     // The state of every chain, scan input end first
     logic chain_state [CHAINS][LONGEST];
     `include "scan_taps.svh"
+    `include "scan_srams.svh"
 
     string       flop_names [CHAINS][$];
     bit          shifted [CHAINS][$];
@@ -141,6 +142,7 @@ module scan_shift_tb;
         automatic int    seed = 1;
         automatic int    edges;
         automatic int    failed_chains = 0;
+        automatic int    failed_srams = 0;
         automatic string chain_file;
 
         void'($value$plusargs("seed=%d", seed));
@@ -193,10 +195,19 @@ module scan_shift_tb;
                 failed_chains++;
             end
         end
-        if (failed_chains == 0) begin
+        // Check that scan_en clocked every SRAM on every shift edge
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            $display("sram %s: %0d clock edges in %0d shift edges", SRAM_NAME[sram], sram_edges[sram], edges);
+            if (sram_edges[sram] != edges) begin
+                $display("ERROR: sram %s took %0d clock edges in %0d shift edges", SRAM_NAME[sram], sram_edges[sram],
+                         edges);
+                failed_srams++;
+            end
+        end
+        if (failed_chains == 0 && failed_srams == 0) begin
             $display("SCAN PASS");
         end else begin
-            $display("SCAN FAIL: %0d of %0d chains", failed_chains, CHAINS);
+            $display("SCAN FAIL: %0d of %0d chains, %0d of %0d SRAMs", failed_chains, CHAINS, failed_srams, SRAMS);
             $error("scan shift failed");
         end
         $finish;
