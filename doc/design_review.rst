@@ -219,7 +219,7 @@ M1    The scan shift simulation cannot load the gated netlist:     medium   The 
 M2    The plan says the later SRAM clock helps the write paths.    low      The text gives sign-off's routed figures and says that the   sign-off slack, worst
       On the layout the tree stage pads hold into the late ring             padding costs more than the skew gives back. Every SRAM      paths of run 19
       banks, and the padded paths lose more at SS than the skew             path keeps more than four times the lanes' margin, so the
-      gives: the worst SRAM write falls from +88.8 to about                 gates stay level with the leaf buffers.
+      gives: the worst SRAM write falls from +88.8 to +56.1 ps,              gates stay level with the leaf buffers.
       +50 ps, and the gate enables share the padded nets.
 M3    The whole block's ratios leave out the limits' fixed SRAM    low      The plan defines both pairs of ratios. The cells' ratios     ``make power-windows``
       power. Counted, idle is 37.6% and preview 51.2% of full,              are the requirement's, the block's count the SRAMs'
