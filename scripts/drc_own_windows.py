@@ -284,7 +284,7 @@ def main():
     except RuntimeError as error:
         unreadable(f"{arguments.gds}: {error}")
     say(f"{len(taps)} taps in {layout.top_cell().name}")
-    folder = os.path.join(arguments.output, "windows")
+    folder = os.path.join(os.path.abspath(arguments.output), "windows")
     os.makedirs(folder, exist_ok=True)
 
     # Cut and check each window
