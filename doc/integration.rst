@@ -10,7 +10,8 @@ a section gives each.
 Taking the 1.25 GHz grade
 -------------------------
 
-Release 1.2 is the block of release 1.1 closed at 800 ps. The function, the
+Release 1.2 is the block of release 1.1 closed at 800 ps, and release 1.3
+is the same grade with gated SRAM clocks (next section). The function, the
 outline, the pins, their order and positions, the supply straps and the
 abstract are those of release 1.1: ``views/1.2/mfit.lef`` and
 ``views/1.2/mfit_pins.txt`` equal ``views/mfit.lef`` and
@@ -40,6 +41,33 @@ matcher and the warper must meet them at 800 ps. The core reset needs its
 four clk cycles at the faster clock, 3.2 ns. Every text view of the grade
 is in ``views/1.2/``, and ``doc/release.rst`` gives the digests of the
 others.
+
+Moving from release 1.2 to 1.3
+-------------------------------
+
+Release 1.3 is release 1.2 with the clock of each SRAM gated by its
+accesses. The function, the latencies, the outline, the pins, their order
+and positions, the supply straps and the abstract are unchanged:
+``views/1.3/mfit.lef`` and ``views/1.3/mfit_pins.txt`` equal the 1.2 files
+byte for byte, so your floorplan, pin assignment and power grid stand. You
+must take again:
+
+============================= ==============================================
+View                          Why it changed
+============================= ==============================================
+GDS, netlist and SPEF         a new layout of the same floorplan, with ten
+                              clock gates beside the SRAMs
+``mfit_func.sdc``,            port budgets resolved on the new clock tree
+``mfit_shift.sdc``
+timing models (both modes,    arcs and clock insertion of the new layout
+SS, FF, TT)
+power and IR figures          the SRAMs draw their clock energy only when
+                              accessed (see Power and Supply and IR drop)
+============================= ==============================================
+
+Redo the top's timing, your power and IR analysis, your scan patterns and
+the merge of the macro's GDS. In shift, ``scan_en`` opens every SRAM's
+clock gate, so the macros are clocked on every shift edge as before.
 
 Moving from release 1.0 to 1.1
 -------------------------------
@@ -131,8 +159,9 @@ VDD    1.26% (8.85 mV)             1.74% (12.2 mV)                 42%
 VSS    1.56% (10.9 mV)             1.44% (10.1 mV)                 52%
 ====== =========================== =============================== ==========
 
-These come from the whole sign-off of the grade (run 16), with the feed
-points above. The 1.11 GHz figures come from the sign-off run of the release
+These come from the whole sign-off of release 1.2 (run 16), with the feed
+points above. Release 1.3 drops 1.22% (8.50 mV) on VDD and 1.30%
+(9.09 mV) on VSS (run 19), leaving 1.78% and 1.70% for your grid. The 1.11 GHz figures come from the sign-off run of the release
 1.0 layout (run 7),
 and the whole sign-off run of release 1.1 (run 11) read the same drops to
 the hundredth of a percent: 1.0014% (7.01 mV) on VDD and 1.0613% (7.43 mV)
@@ -158,26 +187,35 @@ idle      3.36 mW          3.44 mW          31.18 mW         34.62 mW
 preview   10.99 mW         11.38 mW         31.20 mW         42.58 mW
 ========= ================ ================ ================ ================
 
-At 800 ps the 1.25 GHz grade draws, on the same windows:
+At 800 ps the 1.25 GHz grade draws, on the same windows (run 19, both
+releases measured at 800 ps):
 
-========= ================ ================ ================
-Window    Standard cells   Ten SRAMs        Sum
-          (measured)       (estimate)       (estimate)
-========= ================ ================ ================
-full      43.85 mW         34.98 mW         78.83 mW
-idle      4.25 mW          34.91 mW         39.16 mW
-preview   12.36 mW         34.94 mW         47.30 mW
-========= ================ ================ ================
+========= ============ ============ ============ ============ ============ ============
+Window    Cells, 1.2   Cells, 1.3   SRAMs, 1.2   SRAMs, 1.3   Sum, 1.2     Sum, 1.3
+          (measured)   (measured)   (estimate)   (estimate)   (estimate)   (estimate)
+========= ============ ============ ============ ============ ============ ============
+full      48.85 mW     48.40 mW     34.98 mW     8.32 mW      83.84 mW     56.72 mW
+idle      4.28 mW      3.84 mW      34.91 mW     1.29 mW      39.19 mW     5.13 mW
+preview   13.40 mW     13.06 mW     34.94 mW     3.39 mW      48.34 mW     16.44 mW
+========= ============ ============ ============ ============ ============ ============
 
-Its ratios are 9.69% (idle) and 28.18% (preview) of full load (run 16).
+The cells' ratios of release 1.3 are 7.94% (idle) and 26.97% (preview) of
+full load, and those of the sum 9.05% and 28.99%. Release 1.2's figures in
+earlier versions of this note (43.85, 4.25 and 12.36 mW of cells) came from
+a bench run at 900 ps. Sign-off's power over its whole workload is 59.13 mW
+for release 1.3 and 89.34 mW for 1.2. It includes a fixed 2.25 mW for each
+256x64 macro and 3.94 mW for each 256x128 macro (25.88 mW), which the
+limits charge for the IR analysis and which the sums above leave out.
 
 The standard-cell figures come from a gate-level simulation of the final
 netlist with extracted parasitics, without glitch power, and their ratios
 (idle 8.26% and preview 27.03% of full load in 1.0, 8.26% and 27.31% in
 1.1) are the ones that the specification limits. The SRAM figures are estimates from the macros'
 typical-only abstracts, which charge every clock edge whether the macro is
-enabled or not. Because the SRAM clocks are not gated, the estimate is
-nearly the same in every window. Plan the supply for the full-load sum, and
+enabled or not. Up to release 1.2 the SRAM clocks were not gated, so the
+estimate was nearly the same in every window. In release 1.3 each macro is
+clocked only when it is read or written, so the estimate follows the
+workload's access rate. Plan the supply for the full-load sum, and
 take the SRAM part as the abstracts' figure, not as a measurement.
 
 Clocks and constraints

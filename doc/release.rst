@@ -1,10 +1,10 @@
 MFIT releases
 =============
 
-Each release is a commit of this repository. The head builds the 1.25 GHz
-grade (release 1.2) and only that. Releases 1.0 and 1.1 build from their own
-release commits with the installed tools. Check one out in a worktree of its
-own and build it there:
+Each release is a commit of this repository. The head builds release 1.3,
+the 1.25 GHz grade with gated SRAM clocks, and only that. Releases 1.0, 1.1
+and 1.2 build from their own release commits with the installed tools.
+Check one out in a worktree of its own and build it there:
 
 .. code-block:: text
 
@@ -12,17 +12,76 @@ own and build it there:
    cd ../mfit-1.1
    make eco-views          # release 1.1: the 1.0 layout, then the ECO on it
 
-For release 1.0 use commit 4a3da4c and ``make views``. Each build writes
-``SHA256SUMS`` into its views folder (``build/mfit_eco/views/`` and
-``build/mfit/views/``), to compare with the tables below. Run 14 of the run
-records rebuilt both releases this way, from fresh clones, with every digest
-and text view equal.
+For release 1.0 use commit 4a3da4c and ``make views``, and for release 1.2
+commit 543964b and ``make views``. Each build writes ``SHA256SUMS`` into
+its views folder (``build/mfit_eco/views/``, ``build/mfit/views/`` and
+``build/mfit_1g25/views/``), to compare with the tables below. Run 14 of
+the run records rebuilt releases 1.0 and 1.1 this way, from fresh clones,
+with every digest and text view equal, and run 19 rebuilt release 1.2's
+GDS and netlist with their digests equal.
 
 Sign-off of those commits is not run again. Its lock check compares a
-checkout with today's lock, which holds release 1.1's bench and the grade's
-limits, so on commit b721eb8 ``signoff lock`` fails on
-``tb/mfit_tb.sv`` and ``signoff/mfit_1g25.limits.toml``. Their sign-off
-records are runs 10 and 12.
+checkout with today's lock, which holds the grade's limits of release 1.3,
+so on an older commit ``signoff lock`` fails on
+``signoff/mfit_1g25.limits.toml`` and ``tb/pending``, and on 1.0 and 1.1
+on ``tb/mfit_tb.sv`` too. Their sign-off records are runs 10, 12 and 18.
+
+Release 1.3
+-----------
+
+Release 1.3 of the ``mfit`` macro is the 1.25 GHz grade of release 1.2 with
+the clock of each SRAM gated by its accesses, signed off by
+``signoff/mfit_1g25.toml`` against the grade's limits with the new power
+limit of 67.0 mW. Function, outline, pins, pin order and latencies are
+those of release 1.2. It is a new layout of the same floorplan: synthesis
+keeps the ten new clock gates, and the clock-tree stage places each beside
+its macro. The specification's section *Memory clock gating* has the plan,
+and run 19 of the run records the closure.
+
+The text views are committed in ``views/1.3/``. The LEF and the pin order
+equal those of every earlier release byte for byte (``diff
+views/1.2/mfit.lef views/1.3/mfit.lef`` prints nothing). The GDS, the final
+netlist and the SPEF files stay in the build folder
+(``build/mfit_1g25/views/``), with these digests in ``SHA256SUMS``:
+
+================= ==================================================================== ==========
+File              SHA-256                                                              Committed
+================= ==================================================================== ==========
+``mfit.gds``      ``85033d6831539c9abc0e659c455d00fb25bed95d294c97b3c0ebee181e5145cf`` no
+``mfit.v``        ``1fa8eff416feab9ba769a5a8ad8dca2e9b74980f95d0b1bc909a23cadcbb079e`` no
+``mfit_SS.spef``  ``e515a638c235f45a366169cc03d603fb07bfc9921482b4c8565f4e34c4934f5d`` no
+``mfit_FF.spef``  the same as ``mfit_SS.spef``                                         no
+``mfit_TT.spef``  the same as ``mfit_SS.spef``                                         no
+``mfit.lef``      the same as every earlier release, held by sign-off's rebuilt check ``views/1.3/``
+``mfit_pins.txt`` the same as every earlier release, held by sign-off's rebuilt check ``views/1.3/``
+``mfit_*.sdc``    held by sign-off's rebuilt check (both modes)                        ``views/1.3/``
+``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.3/``
+================= ==================================================================== ==========
+
+Release 1.3 is the commit that adds this section. Its release runs on clean
+checkouts are in run 20 of the run records.
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's power figure of 59.13 mW rests on the SRAMs' typical-only
+  abstracts and includes the fixed 25.88 mW that the limits add for the IR
+  analysis. It holds for the workload's mix of windows: at sustained full
+  load the block draws about 82.6 mW.
+- The whole block's idle and preview ratios (9.05% and 28.99%) count the
+  SRAMs' edge-counted estimate; with the fixed SRAM power they would be
+  37.55% and 51.24%, which is not judged.
+- The ring banks are clocked 30 to 36 ps after the registers around them.
+  Hold into them is padded at FF, and the SRAM write paths keep +56.1 ps at
+  SS, against +88.8 ps in release 1.2.
+- The paths from ``scan_en`` to the clock gates' test enables are timed in
+  neither mode; the scan shift simulation shows every SRAM clocked on every
+  shift edge.
+- Sign-off's drc check reaches only a draw of the die's windows; the other
+  windows rest on the project's own script (run 20).
+- The limits of release 1.2 below on the lanes' wait, the SRAM models,
+  glitch power, the kappa[2] and kappa[5] checks and the timing models'
+  crossing bounds hold for 1.3 as well.
 
 Release 1.2
 -----------

@@ -31,20 +31,20 @@ mfit_1g25,bench_param_latency,344
 mfit_1g25,bench_preview_end_ns,59378.8
 mfit_1g25,bench_preview_start_ns,49371.7
 mfit_1g25,bench_row_cycles,1536
-mfit_1g25,cell_area_um2,15871.5
+mfit_1g25,cell_area_um2,15750
 mfit_1g25,core_area_um2,35733.8
 mfit_1g25,die_area_um2,36578.3
 mfit_1g25,excepted_endpoints,324
 mfit_1g25,exceptions,18
-mfit_1g25,hold_slack_ns,0.008197
+mfit_1g25,hold_slack_ns,0.008081
 mfit_1g25,lane_cycles_per_row,3072
 mfit_1g25,max_delays_ns,15.8
 mfit_1g25,period_ns,0.8
-mfit_1g25,power_mw,89.341
-mfit_1g25,setup_slack_ns,0.011445
-mfit_1g25,synth_cells,88161
-mfit_1g25,timed_endpoints,71048
-mfit_1g25,wire_length_um,670197
+mfit_1g25,power_mw,59.1332
+mfit_1g25,setup_slack_ns,0.013029
+mfit_1g25,synth_cells,88090
+mfit_1g25,timed_endpoints,71068
+mfit_1g25,wire_length_um,668331
 mfit_eco,bench_full_end_ns,37085.8
 mfit_eco,bench_full_start_ns,3251.82
 mfit_eco,bench_idle_end_ns,55131.8
