@@ -58,8 +58,14 @@ File              SHA-256                                                       
 ``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.3/``
 ================= ==================================================================== ==========
 
-Release 1.3 is the commit that adds this section. Its release runs on clean
-checkouts are in run 20 of the run records.
+Release 1.3 is commit 9fa14c3. Two clean checkouts of it, for ``make
+signoff`` and for ``signoff run signoff/mfit_1g25.toml --release`` (run
+20), built these digests and the committed text views byte for byte, and
+both ended in SIGNOFF PASS, with every project check passed in ``make
+signoff``. The whole sign-off with ``--record`` of run 19, on a working tree
+with the same layout inputs, had written the figures that the release run
+repeated. The deck has run on all 400 DRC windows of the release GDS (run
+20).
 
 Known limits of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,8 +83,10 @@ Known limits of release 1.3
 - The paths from ``scan_en`` to the clock gates' test enables are timed in
   neither mode; the scan shift simulation shows every SRAM clocked on every
   shift edge.
-- Sign-off's drc check reaches only a draw of the die's windows; the other
-  windows rest on the project's own script (run 20).
+- Sign-off's drc check ran on three draws of the die's windows (174
+  windows), each with no marker in a judged rule; the other 226 windows
+  rest on the project's own script (run 20), which checks no spacing
+  between an SRAM pin and a wire.
 - The limits of release 1.2 below on the lanes' wait, the SRAM models,
   glitch power, the kappa[2] and kappa[5] checks and the timing models'
   crossing bounds hold for 1.3 as well.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8, 10 to 12, 15, 16, 18 and 19) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8, 10 to 12, 15, 16 and 18 to 20) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -32,6 +32,7 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
                             543964b
 18  release-1.2             543964b        gds    103787 +11.4  0           +8.2    0     0        24,298
 19  power-recovery          53aa193        gds    101575 +13.0  0           +8.1    0     0        24,177
+20  release-1.3             9fa14c3        gds    101575 +13.0  0           +8.1    0     0        24,177
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -55,4 +56,6 @@ run 18, and against 900 ps in the rows above. Run 17 takes DRC to every
 window of the 1.1 and 1.2 layouts, and run 18 rebuilds the layout of run 16
 on clean checkouts of the release commit and signs it off again. Run 19
 gates the SRAM clocks and records release 1.3 against 800 ps, with release
-1.2's power windows measured again at 800 ps.
+1.2's power windows measured again at 800 ps. Run 20 takes DRC to every
+window of the release 1.3 GDS and rebuilds the layout of run 19 on clean
+checkouts of the release commit and signs it off again.
