@@ -322,7 +322,7 @@ module tb_ring #(
         end
     end
 
-    // Stimulus helpers
+    // Stimulus tasks
     function automatic int pick_row();
         if (random_range(0, 1) == 0) return random_range(0, 255);
         return (hot_row + 8 * random_range(0, 31)) % 256;

@@ -344,7 +344,7 @@ module tb_param_store #(
         end
     end
 
-    // Stimulus helpers
+    // Stimulus tasks
     function automatic int pick_bank();
         if (random_range(0, 99) < 70) return hot_bank;
         return random_range(0, 1);
