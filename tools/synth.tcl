@@ -47,7 +47,15 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 set_reset_inputs {rst_n reg_rst_n}
-read_rtl -top mfit $rtl_files
+# Defines of the configuration's design record, NAME=VALUE apart by spaces
+set define_args {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend define_args -define $define
+    }
+}
+puts "defines: [expr {[llength $define_args] ? $define_args : {none}}]"
+read_rtl -top mfit {*}$define_args $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep every instantiated clock gate, including any that is always enabled
