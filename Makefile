@@ -1,17 +1,32 @@
 # MFIT build
 
+# Configuration: mfit_1g25, the two-lane grade at 1.25 GHz, or mfit_3lane, the
+# three-lane derivative at 1.11 GHz. Each has a settings file in flow/, a
+# design record, constraints by mode, a sign-off configuration and a build
+# folder of its own; every stage reads them from there.
+CONFIGS = mfit_1g25 mfit_3lane
+CONFIG ?= mfit_1g25
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is $(CONFIG); it must be one of $(CONFIGS))
+endif
+
 include tools/tools.mk
 include tools/layout_options.mk
 include flow/config.mk
+include flow/$(CONFIG).mk
 
-BUILD = build/mfit_1g25
 STAGE = scripts/stage.sh
+export CONFIG
 export BUILD_DIR = $(BUILD)
 export STAGE_STATE = $(BUILD)/stages
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC = constraints/mfit_1g25_func.sdc
-CONFIG = signoff/mfit_1g25.toml
-LAYOUT_COMMON = $(FUNC_SDC) flow/config.mk flow/common.tcl flow/late_common.tcl tools/tools.mk tools/layout_options.mk
+export DESIGN_RECORD
+export SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+export LIMITS_FILE = signoff/$(CONFIG).limits.toml
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_RECORD))
+export RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_RECORD))
+FUNC_SDC = $(CONSTRAINTS)_func.sdc
+LAYOUT_COMMON = $(FUNC_SDC) flow/config.mk flow/$(CONFIG).mk flow/common.tcl flow/late_common.tcl tools/tools.mk \
+                tools/layout_options.mk
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 2
@@ -19,7 +34,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all cases model test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
-        power-windows clock-report images layout-images views update-views signoff project-checks ci ci-steps tool-commands \
+        power-windows clock-report images layout-images views update-views signoff signoff-config project-checks ci ci-steps tool-commands \
         worst-paths power-breakdown isolation unit sram-access
 
 all: place
@@ -34,16 +49,16 @@ model:
 
 # Testbench on the RTL
 test:
-	$(SIGNOFF) run $(CONFIG) --only $(TEST_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/test
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/test_$(CONFIG)
 
 # Synthesis
 synth:
-	$(STAGE) synth -i "$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk" \
+	$(STAGE) synth -i "$(RTL) $(DESIGN_RECORD) $(FUNC_SDC) tools/synth.tcl tools/tools.mk" \
 	    -o "$(BUILD)/synth/mfit.v" -t "$(SYNTH_VERSION)" -- \
 	    $(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(RTL)
 
 # Layout stages, each from the database of the one before
-floorplan_inputs = $(BUILD)/synth/mfit.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/outline.mk
+floorplan_inputs = $(BUILD)/synth/mfit.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 floorplan_outputs = $(BUILD)/floorplan/mfit.odb
 place_inputs = $(BUILD)/floorplan/mfit.odb flow/place.tcl flow/scan_stitch.tcl
 place_outputs = $(BUILD)/place/mfit.odb $(BUILD)/place/mfit.def
@@ -76,7 +91,7 @@ floorplan place cts route eco final:
 
 # Constraints and taps on the placed design
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/mfit.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/mfit.def -j $(SIGNOFF_JOBS) --out build/signoff/early_$(CONFIG)
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = $(firstword $(wildcard scripts/check_floorplan.tcl scripts/check_floorplan.py))
@@ -115,7 +130,7 @@ views: gds
 	$(STAGE) views -i "$(views_inputs) $(LAYOUT_COMMON)" -o "$(views_outputs)" -t "$(PNR_VERSION)" -- \
 	    $(PNR) flow/views.tcl
 	set -e; for mode in $(VIEW_MODES); do \
-	    $(STAGE) views_$$mode -i "$(constraints_inputs) constraints/mfit_1g25_$$mode.sdc $(LAYOUT_COMMON)" \
+	    $(STAGE) views_$$mode -i "$(constraints_inputs) $(CONSTRAINTS)_$$mode.sdc $(LAYOUT_COMMON)" \
 	        -o "$(VIEWS)/mfit_$$mode.sdc" -t "$(PNR_VERSION)" -- \
 	        env VIEWS_MODE=$$mode $(PNR) flow/view_constraints.tcl; \
 	    for corner in $(VIEW_CORNERS); do \
@@ -128,9 +143,10 @@ views: gds
 	cd $(VIEWS) && sha256sum $(VIEW_SUMS) > SHA256SUMS
 	$(PNR) flow/check_views.tcl
 
-# Copy the text views of the built layout into views/1.3/ for committing
+# Copy the text views of the built layout into the release's folder for committing
 update-views: views
-	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/1.3/
+	mkdir -p $(VIEWS_RELEASE)
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) $(VIEWS_RELEASE)/
 
 # Constraints, macros, supplies, routes and slack of the repaired layout
 check-layout: eco
@@ -200,7 +216,7 @@ clock-report: final
 	$(PNR) scripts/clock_report.tcl
 
 # Worst path of each timing group, timed again from a sign-off run's files
-SIGNOFF_OUT ?= build/signoff/mfit_1g25
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
 PATHS_DIR ?= build/paths
 PATHS_RECORD ?= runs/08-worst-paths.rst
 worst-paths:
@@ -219,14 +235,26 @@ project-checks: gds
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "every project check passed"
 
-# Full sign-off of the grade, then the project checks of its layout
-signoff: views
+# Full sign-off of every configuration, then the project checks of its layout
+signoff:
+	@status=0; \
+	for config in $(CONFIGS); do \
+	    echo "=== sign-off of $$config"; \
+	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
+	done; \
+	exit $$status
+
+signoff-config: views
 	@mkdir -p build/signoff; status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mfit_1g25 \
-	    > build/signoff/mfit_1g25.log 2>&1 || status=1; \
-	tail -n 40 build/signoff/mfit_1g25.log; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG) \
+	    > build/signoff/$(CONFIG).log 2>&1 || status=1; \
+	tail -n 40 build/signoff/$(CONFIG).log; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+
+# Any target for the three-lane derivative: make 3lane-TARGET
+3lane-%:
+	$(MAKE) --no-print-directory CONFIG=mfit_3lane $*
 
 # Continuous integration
 CI_STEPS = model test unit random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence

@@ -61,12 +61,12 @@ set store_master fakeram_256x128
 # which only the scan swap places.
 set dont_use_cells [setting DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
 
-# Frozen outline, from the settings or from flow/outline.mk
+# Frozen outline, from the settings or from the configuration's settings file
 proc frozen_outline {} {
     global root
     set width [setting CORE_WIDTH ""]
     set height [setting CORE_HEIGHT ""]
-    set outline_file [file join $root flow outline.mk]
+    set outline_file [file join $root flow [setting CONFIG mfit_1g25].mk]
     if {($width eq "" || $height eq "") && [file exists $outline_file]} {
         set outline_in [open $outline_file]
         while {[gets $outline_in line] >= 0} {

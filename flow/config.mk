@@ -5,7 +5,7 @@ export DESIGN_NAME = mfit
 export PLATFORM = asap7
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export SDC_FILE = constraints/mfit_1g25_func.sdc
+export SDC_FILE = $(CONSTRAINTS)_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 

@@ -1,7 +1,13 @@
 // Rolling-shutter motion fitter
 
+// Lane count of the configuration: two, unless the configuration's design
+// record defines MFIT_LANES (three for the three-lane derivative).
+`ifndef MFIT_LANES
+`define MFIT_LANES 2
+`endif
+
 module mfit #(
-    parameter int LANES = 2
+    parameter int LANES = `MFIT_LANES
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -70,7 +70,7 @@ check [expr {abs($die_w / $die_h - $aspect) <= 0.01 * $aspect}] \
     [format "outline is %.3f times as wide as tall (target %s)" [expr {$die_w / $die_h}] $aspect]
 set frozen_w [setting CORE_WIDTH ""]
 set frozen_h [setting CORE_HEIGHT ""]
-set outline_file [file join $root flow outline.mk]
+set outline_file [file join $root flow [setting CONFIG mfit_1g25].mk]
 if {($frozen_w eq "" || $frozen_h eq "") && [file exists $outline_file]} {
     set outline_in [open $outline_file]
     while {[gets $outline_in line] >= 0} {
