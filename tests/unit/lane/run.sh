@@ -105,16 +105,16 @@ table_ends() {
     [ "$status" -eq 0 ] && grep -q 'tb_lane_table: PASS' "$work/verilator.txt"
 }
 
-# Give the lane a nonzero fraction beyond the table and expect the bench to notice
-table_fraction_fault() {
-    work=$build/table_fraction_fault
+# Break a copy of the lane with one sed script and expect the table bench to fail
+table_fault() {
+    work=$build/$1
     mkdir -p "$work"
-    sed "365s/beyond_table ? 8'd0 : table_position/beyond_table ? 8'd2 : table_position/" "$rtl/mfit_lane.sv" \
-        > "$work/mfit_lane.sv"
+    sed "$2" "$rtl/mfit_lane.sv" > "$work/mfit_lane.sv"
     if cmp -s "$work/mfit_lane.sv" "$rtl/mfit_lane.sv"; then
-        echo "the fraction to change was not found"
+        echo "the line to change was not found"
         return 1
     fi
+    diff "$rtl/mfit_lane.sv" "$work/mfit_lane.sv"
     sed -e "s|^../../../rtl/mfit_lane.sv|$work/mfit_lane.sv|" -e "s|^\.\./\.\./\.\./|$root/|" \
         -e "s|^tb_lane_table.sv|$here/tb_lane_table.sv|" "$here/table.f" > "$work/table.f"
     "$root/tools/unit_sim.sh" "$work" "$work/table.f" tb_lane_table 1 > "$work/out.txt" 2>&1
@@ -139,7 +139,14 @@ check verilator_lanes2 verilated 2
 check verilator_lanes3 verilated 3
 check isolation_fault_detected isolation_fault
 check table_ends table_ends
-check table_fraction_fault_detected table_fraction_fault
+
+# Give the lane a nonzero fraction beyond the table
+check table_fraction_fault_detected table_fault table_fraction_fault \
+    "365s/beyond_table ? 8'd0 : table_position/beyond_table ? 8'd2 : table_position/"
+
+# Hold bit 26 of the scaled upper half at 0 where the table position reads it
+check scaled_bit26_fault_detected table_fault scaled_bit26_fault \
+    "s/table_position = scaled_high + /table_position = {scaled_high[30:27], 1'b0, scaled_high[25:0]} + /"
 
 # Synthesize one lane, the accumulator and the table at two lanes on request
 if [ "$1" = "--synth" ]; then

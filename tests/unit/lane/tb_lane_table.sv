@@ -328,6 +328,20 @@ module tb_lane_table;
     longint directed[] = '{0, 1, 255, 256, 257, 4095, 8191, 8192, 12000, 16000, 16126, 16127, 16128, 16129,
                            16383, 16384, 20000, 100000, 1000000, 2000000};
 
+    // Tiles and scales whose upper product, the distance above bit 16 times
+    // the scale, is 2^26 plus less than 16128. Every one is far beyond the
+    // table, but without bit 26 the position would fall inside it. The
+    // second tile clips at 2^30.
+    typedef struct {
+        int dx;
+        int dy;
+        int info;
+        int scale;
+    } wide_case_t;
+
+    wide_case_t wide_cases[] = '{'{-16384, 0, 1, 16384}, '{-16384, -16384, 1023, 4096}, '{-16384, 200, 1, 16385},
+                                 '{8196, 0, 1, 65473}};
+
     initial begin
         // Fill the table, falling from 4000 and rising again over the last entries
         for (int i = 0; i < 64; i++) begin
@@ -352,6 +366,16 @@ module tb_lane_table;
         end
         issue(aim(20000), 17, 1, 0, 1'b1, 1'b1, 1'b1);
         drain();
+        $display("tb_lane_table: %0d tiles checked, %0d errors", checked, errors);
+
+        // Set bit 26 of the upper product alone
+        $display("tb_lane_table: %0d tiles with bit 26 of the upper product set", wide_cases.size());
+        foreach (wide_cases[n]) begin
+            wscale = 16'(wide_cases[n].scale);
+            issue(make_word(wide_cases[n].dx, wide_cases[n].dy, wide_cases[n].info, 0, wide_cases[n].info),
+                  pick(0, 255), pick(-1, 1), 0, 1'b0, 1'b1, 1'b1);
+            drain();
+        end
         $display("tb_lane_table: %0d tiles checked, %0d errors", checked, errors);
 
         // Issue random tiles, sets and slots at scales from 1 to 65535
