@@ -6,3 +6,9 @@ CONSTRAINTS = constraints/mfit_3lane
 VIEWS_RELEASE = views/1.4
 
 # Outline: sized by the floorplan stage from the netlist until the RTL freeze
+
+# Floorplan
+# Cells at half density in a 3 um band outside the halo of each SRAM pin
+# face, where the first layout overflowed the edge gcells by one track.
+export MACRO_PIN_BAND = 3.0
+export MACRO_PIN_BAND_DENSITY = 50

@@ -19,6 +19,35 @@ layout_settings
 unset_dont_use {SDFH* SDFL*}
 set density [setting PLACE_DENSITY 0.70]
 
+# Thin out the cells in a band outside the halo on each macro's pin face.
+# The edge gcells there have few horizontal tracks, and every SRAM pin enters
+# on M4 through them, so cells packed up to the halo left them over capacity.
+# The bands guide global placement only, since the fixed taps and end caps
+# under them fail the legalizer's check.
+set pin_bands {}
+set pin_band [setting MACRO_PIN_BAND 0]
+set pin_band_density [setting MACRO_PIN_BAND_DENSITY 50]
+set core [[block] getCoreArea]
+foreach inst [[block] getInsts] {
+    if {$pin_band <= 0 || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set band_x1 [expr {[microns [$box xMin]] - $macro_halo}]
+        set band_x0 [expr {max([microns [$core xMin]], $band_x1 - $pin_band)}]
+    } else {
+        set band_x0 [expr {[microns [$box xMax]] + $macro_halo}]
+        set band_x1 [expr {min([microns [$core xMax]], $band_x0 + $pin_band)}]
+    }
+    set band_y0 [expr {max([microns [$core yMin]], [microns [$box yMin]] - $macro_halo)}]
+    set band_y1 [expr {min([microns [$core yMax]], [microns [$box yMax]] + $macro_halo)}]
+    lappend pin_bands [create_blockage -region [list $band_x0 $band_y0 $band_x1 $band_y1] \
+        -max_density $pin_band_density]
+    puts [format "  %-40s pin band %.2f to %.2f um at %s%%" [$inst getName] $band_x0 $band_x1 $pin_band_density]
+}
+
 print_stage "first global placement"
 set start [clock seconds]
 global_placement -density $density
@@ -31,6 +60,9 @@ print_stage "global placement"
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $density
 step_done "global placement" $start
+foreach blockage $pin_bands {
+    odb::dbBlockage_destroy $blockage
+}
 
 print_stage "repair design"
 set start [clock seconds]
