@@ -209,6 +209,86 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
+# Move each SRAM clock gate up the tree until its SRAM is clocked no later
+# than the registers that drive the SRAM's inputs, less a lead. Level with
+# the leaf buffers, the ICG and the 25 fF pin clocked the SRAMs 20 to 35 ps
+# after those registers, and the hold padding that this called for came out
+# of the write paths' setup.
+proc late_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return $late
+    }
+    error "no clk arrival at [get_full_name $pin]"
+}
+
+set sram_lead [setting SRAM_CLOCK_LEAD ""]
+if {$sram_lead ne ""} {
+    print_stage "SRAM clocks against their registers"
+
+    # Find each SRAM's target and the present net with up to two levels above it
+    set sram_moves {}
+    foreach gate_pin $sram_gates {
+        set gate [$gate_pin getInst]
+        set macro_name ""
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_name [[$iterm getInst] getName]
+            }
+        }
+        set inputs [get_pins -of_objects [get_cells $macro_name] -filter "direction == input && name != clk"]
+        set drivers {}
+        foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+            foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin] -filter "name == CLK"] {
+                lappend drivers [late_arrival $clock_pin]
+            }
+        }
+        if {[llength $drivers] == 0} {
+            error "$macro_name: no register drives its inputs"
+        }
+        set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $sram_lead}]
+        set candidates [list [$gate_pin getNet]]
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [[lindex $candidates end] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            lappend candidates [[[$driver getInst] findITerm A] getNet]
+        }
+        lappend sram_moves [list $gate_pin $macro_name $target $candidates]
+    }
+
+    # Choose each gate's net in turn, with the gates before it in place. A
+    # second round moved no gate in the first layout of the derivative.
+    foreach move $sram_moves {
+        lassign $move gate_pin macro_name target candidates
+        set sram_clock [get_pins -of_objects [get_cells $macro_name] -filter "name == clk"]
+        set best ""
+        set best_error 1e9
+        foreach net $candidates {
+            $gate_pin disconnect
+            $gate_pin connect $net
+            estimate_parasitics -placement
+            set arrival [late_arrival $sram_clock]
+            if {abs($arrival - $target) < $best_error} {
+                set best $net
+                set best_error [expr {abs($arrival - $target)}]
+            }
+        }
+        $gate_pin disconnect
+        $gate_pin connect $best
+    }
+
+    # Report the SRAM clocks once every gate has moved
+    estimate_parasitics -placement
+    foreach move $sram_moves {
+        lassign $move gate_pin macro_name target candidates
+        set sram_clock [get_pins -of_objects [get_cells $macro_name] -filter "name == clk"]
+        puts [format "  %-40s on %-28s clocked at %6.1f ps, target %6.1f ps" $macro_name \
+            [[$gate_pin getNet] getName] [late_arrival $sram_clock] $target]
+    }
+}
+
 # Port budgets follow the tree from here on
 read_built_constraints
 estimate_parasitics -placement

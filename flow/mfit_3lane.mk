@@ -12,3 +12,7 @@ VIEWS_RELEASE = views/1.4
 # face, where the first layout overflowed the edge gcells by one track.
 export MACRO_PIN_BAND = 3.0
 export MACRO_PIN_BAND_DENSITY = 50
+
+# Clock tree
+# Each SRAM is clocked 10 ps ahead of the registers that drive it
+export SRAM_CLOCK_LEAD = 10
