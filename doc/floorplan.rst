@@ -307,3 +307,46 @@ You can point it at another layout with ``CHECK_DEF`` and ``CHECK_CHAINS``.
 On a copy of the placed DEF in which vec_data[3] and vec_data[4] had swapped
 places, it reported the fourth pin from the west as vec_data[4] where
 vec_data[3] belongs, and exited with 1.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative (``make CONFIG=mfit_3lane``) runs the same stages
+with the same settings, in a larger outline of its own. Its outline, the
+reasons for its floorplan and the region densities at placement are given
+in the section *Three-lane derivative* of the *MFIT specification*. Until
+the derivative's RTL freeze, ``flow/mfit_3lane.mk`` sets no ``CORE_WIDTH``
+or ``CORE_HEIGHT``, so the floorplan stage uses the size that the netlist
+gives (a core of 263.520 x 164.160 um) and writes it to
+``build/mfit_3lane/floorplan/outline.mk``.
+
+Because the macros are placed from the core's edges, the tile ring keeps
+its x positions and orientations and moves up with the north edge, to
+y = 113.232 um (banks 0 to 3) and 67.200 um (banks 4 to 7). The
+parameter-store banks stay flush with the south and east edges, at
+x = 213.084 and 247.860 um. The regions move with the macros:
+
+=========== ============================
+Region      Box (um)
+=========== ============================
+Ring        1.1, 65.2 to 94.0, 165.2
+South-west  1.1, 1.1 to 94.0, 65.2
+Middle      94.0, 1.1 to 192.1, 165.2
+Solver      192.1, 1.1 to 211.1, 165.2
+North-east  211.1, 87.1 to 264.6, 165.2
+Param store 211.1, 1.1 to 264.6, 87.1
+=========== ============================
+
+The other differences from the grade are these:
+
+- The vector pins keep their stretch, and the parameter pins run from
+  x = 211.08 to 263.60 um. The 116 west pins run from y = 2.08 to 64.20 um,
+  0.540 um apart.
+- The M7 grid holds 25 VSS straps (3.78 to 262.98 um) and 24 VDD straps
+  (9.18 to 257.58 um).
+- The floorplan holds 1,611 row pieces, 1,854 end taps and 2,058 other taps.
+- Chains 0 to 14 hold 1,400 or 1,401 flip-flops each, and chain 15 holds 82.
+- ``MACRO_PIN_BAND`` is 3 um, so the placement stage holds a band outside
+  the halo of each SRAM's pin face at 50% density and prints each band. The
+  bands are removed after the timing-driven global placement, because the
+  taps and end caps under them would fail the legalizer's check.

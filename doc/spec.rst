@@ -874,3 +874,257 @@ the SRAMs' edge-counted estimate, without the limits' fixed SRAM power, and
 are 9.05% and 28.99%, against the same 15% and 45%. With the fixed 25.88 mW
 counted as well they would be 37.6% and 51.2%, which the power windows
 print but do not judge, because that power does not follow the workload.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative is the mainline RTL at LANES = 3, closed at
+1.11 GHz in an outline of its own. Its design record,
+``designs/mfit_3lane.json``, defines MFIT_LANES = 3, which sets LANES in
+``mfit``. The testbench sets no parameter and reads the lane count from the
+BUILD register. You build the
+derivative with ``make CONFIG=mfit_3lane`` (or ``make 3lane-TARGET`` for a
+single target) into ``build/mfit_3lane``, and ``signoff/mfit_3lane.toml``
+signs it off. The two-lane grade stays as release 1.3 left it. Function,
+ports, pin names and pin order are those of the block, and the limits are
+these:
+
+=============================== ==============================================
+Limit                           Value
+=============================== ==============================================
+Core clock                      900 ps at SS (0.63 V, 100 C), 5% OCV, 27 ps
+                                setup and 10 ps hold uncertainty
+Port budgets, outside           405 ps (vector link), 360 ps (parameter link),
+                                2,000 ps (register port on reg_clk, 5 ns)
+Scan shift                      100 MHz
+SRAM power for the IR analysis  2.0 mW (256x64) and 3.5 mW (256x128)
+Static IR drop                  3% on each rail
+Signal layers                   M1 to M7
+Cells                           at most 230,000
+Row period                      at most 1,200 cycles (row cycles times lanes
+                                at most 3,600)
+Solve latency                   at most 500 cycles
+=============================== ==============================================
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/mfit_3lane_func.sdc`` and ``mfit_3lane_shift.sdc`` are the
+900 ps files of release 1.0, which differ from the grade's files here:
+
+================================== ============ ============
+Constraint                         1.25 GHz     Derivative
+                                   grade
+================================== ============ ============
+clk period (functional mode)       800 ps       900 ps
+Scan ports and rst_n, functional   400 ps       450 ps
+Bound of rst_n                     800 ps       900 ps
+Bounds of the register-port        800 ps       900 ps
+crossing (both modes)
+================================== ============ ============
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The run record of the first synthesis estimated about 115,000 cells at three
+lanes. A third lane adds about 19,500 cells, a third solver context about
+4,200, and the pre-add grows to take a third product. The synthesis of the
+derivative (``make CONFIG=mfit_3lane synth``) gives these cells by unit,
+next to the grade's synthesis:
+
+=============== ============ ============== ===========
+Unit            Three lanes, Grade, two     Difference
+                900 ps       lanes, 800 ps
+=============== ============ ============== ===========
+u_input         839          849            -10
+u_ring          333          330            +3
+u_sequencer     2,000        1,536          +464
+g_lane[0]       19,473       19,689         -216
+g_lane[1]       19,420       19,440         -20
+g_lane[2]       19,308       none           +19,308
+u_weight_table  2,873        2,885          -12
+u_accumulator   21,908       17,047         +4,861
+u_solver        25,204       20,031         +5,173
+u_param_store   192          194            -2
+u_interp        3,326        3,347          -21
+u_regs          1,975        1,969          +6
+u_reg_port      134          135            -1
+top             1,039        648            +391
+total           118,024      88,100         +29,924
+=============== ============ ============== ===========
+
+The total is 2.6% over the estimate. The accumulator and the solver grew by
+more than the estimate gave the pre-add and the solver context, and the
+sequencer grew by 464 cells for its third slot. The planned size is
+corrected to about 118,000 cells, with nothing padded or cut. The cells are
+22.4% LVT, 58.0% RVT and 19.6% SLVT (the grade has 21.1%, 63.0% and 15.8%).
+
+Synthesis leaves -194.4 ps against 900 ps, with ideal clocks and wires by
+fan-out, before buffering. The worst path runs from a lane's
+``use_products`` register through unbuffered nets of fan-out 67 to 144 into
+the accumulator's pre-add (``u_presum``), which placement buffers.
+
+Pipeline
+~~~~~~~~
+
+The units that change with LANES keep their pipelines:
+
+- The accumulator adds three products into each of the 27 pre-add sums,
+  with two guard bits instead of one (42 bits for the matrix and 48 for the
+  right side). The accumulate loop stays one 56-bit add a cycle.
+- The weight table gains a third lane read port, two entries wide like the
+  others.
+- The solver gains a third context (SLOTS = 3), and three problems share the
+  two FMA pipelines. The last write then comes up to 411 cycles after the
+  first converted sum (see *Throughput and latency*). The bench measures a
+  solve latency of 344 cycles at three lanes, against the limit of 500 on
+  bench_max_param_latency.
+- The tile ring serves three lanes a cycle from three of its eight banks. A
+  read wins its bank, so the input stage writes to any of the other five
+  and waits a cycle when its bank is being read.
+
+A pass at C = 256 is 256 cycles. The bench measures 1,112.6 cycles a row at
+three lanes, which gives 3,337.8 against the limit of 3,600.
+
+The first placement of the derivative was timed at SS at 900 ps with the
+scan flip-flops, the clock gates, the derates and the setup uncertainty in,
+and with ideal clocks. After the placement stage's repair every group is
+met:
+
+=========================== ============ ============
+Group                       Before       After
+                            repair       repair
+=========================== ============ ============
+Input stage                 -14.8        +8.2
+Lane register to register   -50.0        +10.3
+Solver (FMA)                -78.6        +12.9
+Interpolator                -8.0         +17.7
+Accumulate loop             +39.7        +25.6
+Sequencer                   +44.0        +53.5
+par_ready input             +111.2       +98.1
+vec_ready output            +125.0       +98.5
+Vector-link input           +136.0       +138.7
+Parameter-link output       +200.0       +175.2
+SRAM write                  +43.4        +156.7
+Clock-gate enable           +194.2       +182.6
+SRAM read                   +180.3       +186.6
+Register block              +620.5       +620.5
+=========================== ============ ============
+
+All figures are in ps. No RTL change is needed for three lanes, so the
+derivative's RTL freeze is the mainline RTL.
+
+Outline
+~~~~~~~
+
+The floorplan stage sizes the outline from the derivative's first synthesis
+with its flip-flops swapped to scan flip-flops, by the rule that sized the
+grade's outline (see *MFIT floorplan*):
+
+=============================== ========================== ==========================
+Figure                          Derivative                 Grade
+=============================== ========================== ==========================
+Standard-cell area, scan flops  18,787.1 um2               14,113.8 um2
+Macro area (10 SRAMs)           8,426.9 um2                8,426.9 um2
+Core for 63%                    43,196.8 um2               35,778.9 um2
+Core, in 0.432 and 0.54 um      263.520 x 164.160 um       239.760 x 149.040 um
+steps
+Die                             265.680 x 166.320 um       241.920 x 151.200 um
+Aspect ratio of the die         1.597 (the check allows    1.600
+                                1%)
+Die area                        44,187.9 um2               36,578.3 um2
+Starting utilization            62.91%                     63.08%
+=============================== ========================== ==========================
+
+The outline is frozen at the derivative's RTL freeze and is never grown.
+From then on it is a goal on die_area_um2 in ``signoff/mfit_3lane.toml``.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow at three lanes, as the grade's does.
+The eight tile-ring banks stand in the north-west corner under the vector
+pins, in two rows of facing pairs, with the input stage in the 10 um band
+above them. The three lanes, the accumulator and the solver take the middle
+and the east. The parameter store's two banks stand in the south-east
+corner, and the interpolator and the output path lie under the parameter
+pins at the east end of the north edge. Both wide links keep release 1.3's
+pin order on the north edge. The 66 vec_* pins span the ring, 1.398 um
+apart, and the 130 par_* pins run from x = 211.08 to 263.60 um, 0.407 um
+apart. The other 116 pins are on the west edge below the ring.
+
+The north edge is 265.7 um long against the grade's 241.9 um, but the ring
+still takes its west 94 um and the parameter pins its east end. The three
+lanes and the accumulator that the ring feeds therefore crowd under the
+middle of the edge. The regions of *MFIT floorplan* have these densities
+at placement (cells over free row area):
+
+====== ========== ====== ====== ========== ===========
+Ring   South-west Middle Solver North-east Param store
+====== ========== ====== ====== ========== ===========
+31.6%  61.2%      63.9%  64.4%  56.4%      49.5%
+====== ========== ====== ====== ========== ===========
+
+The first global route of the derivative left 10 gcell edges over capacity
+by one track. Eight of them lay on the west face of the west
+parameter-store bank and one on the pin face of a ring bank, where every
+SRAM pin enters on M4 through the edge gcells. During global placement only,
+a band of 3 um outside the halo of each SRAM's pin face is held at 50%
+density (MACRO_PIN_BAND and MACRO_PIN_BAND_DENSITY in
+``flow/mfit_3lane.mk``). With the bands the global route ends with no
+overflow and 0.1% of the die above 100% of what detailed routing can fill,
+and detailed routing ends with no DRC violation. The grade keeps
+MACRO_PIN_BAND at 0.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the grade's rails on M1 and M2 and its straps, 0.12 um wide
+at 5.4 um on M5 (offset 0.348 um), 0.288 um at 5.4 um on M6, and 0.544 um at
+10.8 um on M7 (offset 2.7 um), which are the supply pins. The wider core
+holds 25 VSS straps at x = 3.78 + 10.8 k um (3.78 to 262.98 um) and 24 VDD
+straps at x = 9.18 + 10.8 k um (9.18 to 257.58 um).
+
+The IR analysis feeds each rail where M8 straps 20 um apart cross its M7
+straps, VDD at y = 10 + 20 k um and VSS at y = 20 + 20 k um. That gives 192
+VDD points and 200 VSS points, which ``scripts/power_sources.py`` writes into
+``signoff/mfit_3lane.toml``. The run records give the IR result of the
+sign-off run.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has the grade's settings: SLVT buffers in three sizes, leaf
+clusters of up to 32 sinks over 60 um, and each SRAM's gate (ICGx5 in SLVT)
+placed beside the SRAM's clock pin outside the halo. The derivative also
+sets SRAM_CLOCK_LEAD = 10 ps. After the tree is built, the
+stage tries each SRAM gate on the net that feeds the nearest leaf buffer and
+on up to two levels above it. It keeps the net whose arrival at the SRAM's
+clock pin comes nearest the mean late arrival at the registers that drive
+the SRAM's inputs, less 10 ps. Release 1.3 clocked the ring banks 30 to
+36 ps after their registers, and the hold padding into the SRAM pins that
+this called for took 32 ps of write setup (+56.1 ps against +88.8 ps in
+release 1.2). The routed layouts of the derivative without and with the
+lead compare as follows, at SS unless stated:
+
+======================================== ================ ================
+Figure                                   Gates level with With the 10 ps
+                                         the leaf buffers lead
+======================================== ================ ================
+SRAM clock against its drivers           19 to 33 ps      1 to 24 ps
+                                         after            ahead
+SRAM input pins with a hold buffer       503 of 868       50
+straight in front                        (694 buffers)    (52 buffers)
+Spread of late register arrivals         26.8 ps          39.3 ps
+Worst setup slack (layout tool)          +20.1 ps         +12.1 ps
+Worst setup at the SRAM inputs           +126.6 ps        +99.7 ps
+======================================== ================ ================
+
+The lead costs register skew, because the gates load the upper tree nets
+that they share, and the worst setup slack falls by 8 ps while staying met.
+Note that an SRAM clocked early loses write setup by the same amount, which
+at 900 ps leaves over 99 ps in both layouts.
+
+Hold at FF must keep at least +6 ps in both modes, the ports included, as
+for the grade. The ECO stage repairs hold to a margin of 8 ps, and the clk
+inputs get a guard of 4 ps more.
