@@ -5,7 +5,13 @@ DESIGN_RECORD = designs/mfit_3lane.json
 CONSTRAINTS = constraints/mfit_3lane
 VIEWS_RELEASE = views/1.4
 
-# Outline: sized by the floorplan stage from the netlist until the RTL freeze
+# Frozen outline
+# Core of the derivative's first synthesis with its flops swapped to scan
+# flops (118,024 cells: 18,787.1 um2 of standard cells and 8,426.9 um2 of
+# macros) at 63% utilization, the die 1.6 times as wide as tall with
+# CORE_MARGIN on each side: die 265.680 x 166.320 um.
+export CORE_WIDTH = 263.520
+export CORE_HEIGHT = 164.160
 
 # Floorplan
 # Cells at half density in a 3 um band outside the halo of each SRAM pin

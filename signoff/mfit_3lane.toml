@@ -27,6 +27,11 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# Outline frozen at the derivative's RTL freeze, never grown: die 265.680 x 166.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 44188
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
