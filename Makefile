@@ -34,7 +34,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all cases model test synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
-        power-windows clock-report images layout-images views update-views signoff signoff-config project-checks ci ci-steps tool-commands \
+        power-windows clock-report scan-enable images layout-images views update-views signoff signoff-config project-checks ci ci-steps tool-commands \
         worst-paths power-breakdown isolation unit sram-access
 
 all: place
@@ -214,6 +214,10 @@ isolation: final
 
 clock-report: final
 	$(PNR) scripts/clock_report.tcl
+
+# Arrival of scan_en at the scan enables and the clock gates' test enables
+scan-enable: final
+	$(PNR) scripts/scan_enable_timing.tcl
 
 # Worst path of each timing group, timed again from a sign-off run's files
 SIGNOFF_OUT ?= build/signoff/$(CONFIG)
