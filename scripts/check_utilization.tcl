@@ -8,7 +8,7 @@ proc setting {name default} {
 }
 
 set root          [file normalize [file join [file dirname [info script]] ..]]
-set build         [setting BUILD_DIR [file join $root build mfit]]
+set build         [setting BUILD_DIR [file join $root build mfit_1g25]]
 set platform      [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set stage         [setting CHECK_STAGE floorplan]
 set def_file      [setting CHECK_DEF [file join $build $stage mfit.def]]

@@ -8,7 +8,7 @@ proc setting {name default} {
 }
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
-set build    [setting BUILD_DIR [file join $root build mfit]]
+set build    [setting BUILD_DIR [file join $root build mfit_1g25]]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set netlist  [setting CHECK_NETLIST [file join $build final mfit.v]]
 set limit    [setting SLVT_LIMIT_PCT 28]

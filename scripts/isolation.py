@@ -71,7 +71,11 @@ def product_nets(masters, driver, loads):
     for net, instance in driver.items():
         outputs[instance].append(net)
     sets = {}
-    lanes = sorted(set(re.findall(r"^g_lane\[(\d+)\]\.", "\n".join(masters), re.M)))
+    lanes = sorted(set(re.findall(r"^g_lane\[(\d+)\]\.", "\n".join(masters), re.M)), key=int)
+    expected = windows.record_lanes()
+    if lanes != [str(lane) for lane in range(expected)]:
+        raise Failure("the netlist has lanes %s, %s gives %d" % (
+            ", ".join(lanes) or "none", os.path.relpath(windows.RECORD, ROOT), expected))
     for lane in lanes:
         prefix = "g_lane[%s].u_lane." % lane
         registers = [instance for instance in masters
@@ -159,6 +163,7 @@ def main():
                                cwd=ROOT)
         if code != 0 or not bench_passed(edge_log):
             raise Failure("isolation case failed on the netlist (see %s)" % edge_log)
+        say("the block reports %d lanes" % windows.check_lanes(edge_log))
         edges = phases(edge_log)
         for name, _ in WINDOWS:
             if name not in edges:

@@ -8,7 +8,7 @@ import re
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-BUILD = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "mfit")))
+BUILD = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "mfit_1g25")))
 OUT = os.path.abspath(os.environ.get("POWER_DIR", os.path.join(BUILD, "power")))
 NETLIST = os.path.join(BUILD, "final", "mfit.v")
 WINDOWS = ("full", "idle", "preview")

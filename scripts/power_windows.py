@@ -13,7 +13,7 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-BUILD = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "mfit")))
+BUILD = os.path.abspath(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "mfit_1g25")))
 OUT = os.path.abspath(os.environ.get("POWER_DIR", os.path.join(BUILD, "power")))
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 ACTIVITY_SIM = os.environ.get("ACTIVITY_SIM", os.path.join(ROOT, "tools", "activity_sim.sh"))
@@ -30,9 +30,11 @@ DEF = os.path.join(FINAL, "mfit.def")
 SDC = os.path.join(FINAL, "mfit.sdc")
 SPEF = os.path.join(OUT, "mfit.spef")
 TT_SDC = os.path.join(OUT, "mfit_tt.sdc")
-CLOCK_PS = round(1000 * json.load(open(os.path.join(ROOT, "design.json")))["clocks"][0]["period_ns"])
+RECORD = os.path.join(ROOT, os.environ.get("DESIGN_RECORD") or "design.json")
+CLOCK_PS = round(1000 * next(clock["period_ns"] for clock in json.load(open(RECORD))["clocks"]
+                             if clock["port"] == "clk"))
 PERIOD_ARGUMENT = "+period_ns=%g" % (CLOCK_PS / 1000.0)
-LIMITS = os.path.join(ROOT, "signoff", "mfit_1g25.limits.toml")
+LIMITS = os.path.join(ROOT, os.environ.get("LIMITS_FILE") or os.path.join("signoff", "mfit_1g25.limits.toml"))
 BENCH_TOP = "mfit_tb"
 START_TOP = "mfit_activity_start"
 TOPS = BENCH_TOP + "," + START_TOP
@@ -75,6 +77,31 @@ def ps(ns):
     return int(round(ns * 1000.0))
 
 
+# Lane count of the design record: its MFIT_LANES, or else the RTL's own default
+def record_lanes():
+    record = json.load(open(RECORD))
+    defines = record.get("defines") or {}
+    if "MFIT_LANES" in defines:
+        return int(defines["MFIT_LANES"])
+    found = [int(match) for name in record["files"]
+             for match in re.findall(r"^\s*`define\s+MFIT_LANES\s+(\d+)", open(os.path.join(ROOT, name)).read(), re.M)]
+    if len(found) != 1:
+        raise Failure("no single default of MFIT_LANES in the RTL of %s" % os.path.relpath(RECORD, ROOT))
+    return found[0]
+
+
+# The netlist's block must report the record's lane count, since synthesis
+# without the record's defines builds the RTL's default
+def check_lanes(log_path):
+    reported = figures(log_path).get("lanes")
+    expected = record_lanes()
+    if reported != expected:
+        raise Failure("the block of %s reports %s lanes, %s gives %d" % (
+            os.path.relpath(NETLIST, ROOT), "no" if reported is None else "%d" % reported,
+            os.path.relpath(RECORD, ROOT), expected))
+    return expected
+
+
 # Kit models for all three flavours. The kit has Verilog for RVT only, and
 # the other flavours differ in name alone. The primitives are kept once.
 def write_cell_models(path):
@@ -98,7 +125,7 @@ def write_cell_models(path):
 # Use the kit's clock-gate model in place of the testbench's own, which
 # would define the same module twice.
 def write_gate_list(path, models, extra=()):
-    bench = json.load(open(os.path.join(ROOT, "design.json")))["bench"]
+    bench = json.load(open(RECORD))["bench"]
     lines = ["--timescale " + bench["timescale"], models, NETLIST]
     for name in bench["files"]:
         if not name.startswith("tb/cells/"):
@@ -287,7 +314,7 @@ def run_jobs(jobs):
 
 
 def measure():
-    for path in (NETLIST, DEF, SDC, os.path.join(PLATFORM, "rcx_patterns.rules"), ACTIVITY_SIM,
+    for path in (NETLIST, DEF, SDC, RECORD, LIMITS, os.path.join(PLATFORM, "rcx_patterns.rules"), ACTIVITY_SIM,
                  os.path.join(ROOT, "tests", "cases", "workload.stim")):
         need(path)
     os.makedirs(OUT, exist_ok=True)
@@ -315,7 +342,8 @@ def measure():
     if missing:
         raise Failure("workload run gave no %s" % ", ".join(missing))
     stamps = re.findall(r"^\[\s*([0-9.]+) ns\]", open(edge_log).read(), re.M)
-    say("whole workload simulated to %s ns, testbench passed" % stamps[-1])
+    say("whole workload simulated to %s ns at %d ps, testbench passed, %d lanes" % (
+        stamps[-1], CLOCK_PS, check_lanes(edge_log)))
     for window in WINDOWS:
         say("  %-8s %10.3f to %10.3f ns" % (window, edges[window + "_start_ns"], edges[window + "_end_ns"]))
 
@@ -409,7 +437,8 @@ def provenance():
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                                 text=True).stdout.strip() or "unknown"
-        changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "flow", "constraints", "design.json"],
+        changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "flow", "constraints", "design.json",
+                                  "designs"],
                                  cwd=ROOT, capture_output=True, text=True).stdout.strip()
     except OSError:
         commit, changed = "unknown", ""

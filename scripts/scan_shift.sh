@@ -10,12 +10,14 @@ fail() {
     exit 1
 }
 
-# Take the netlist, the chain record and a run name, the final layout by default
-netlist=${1:-build/mfit_1g25/final/mfit.v}
-chain_record=${2:-build/mfit_1g25/place/chains.txt}
+# Take the netlist, the chain record and a run name, the configuration's final layout by default
+config=${CONFIG:-mfit_1g25}
+build=${BUILD_DIR:-build/mfit_1g25}
+netlist=${1:-$build/final/mfit.v}
+chain_record=${2:-$build/place/chains.txt}
 name=${3:-final}
 seed=${SEED:-1}
-work=build/checks/scan/$name
+work=build/checks/scan/$config/$name
 sim_hook=${SIM_HOOK:-tools/unit_sim.sh}
 
 # Check that every input and tool is there
@@ -42,7 +44,7 @@ sed -n 's/^ *\(ICG[A-Za-z0-9_]*\) .*/\1/p' "$netlist" | sort -u | grep -vx ICGx1
         sed "s/\bICGx1_ASAP7_75t_R\b/$cell/" tb/cells/ICGx1_ASAP7_75t_R.sv
     done >"$work/gates.v"
 echo "scan_shift: $(grep -c '^module' "$work/gates.v") more clock-gate cell types take the testbench's gate model"
-echo "scan_shift: chains of $chain_record on $netlist"
+echo "scan_shift: $config, chains of $chain_record on $netlist"
 python3 scripts/scan_chains.py "$chain_record" "$netlist" "$work" || fail "the chain record does not fit the netlist"
 
 # Write the file list with absolute paths, since the simulator runs in its own folder

@@ -3,7 +3,9 @@
 
 cd "$(dirname "$0")/.." || exit 1
 
-work=build/access
+config=${CONFIG:-mfit_1g25}
+record=${DESIGN_RECORD:-design.json}
+work=build/access/$config
 sim_hook=tools/activity_sim.sh
 monitor=${SRAM_ACCESS_MONITOR:-scripts/sram_access_monitor.sv}
 test_name=${SRAM_ACCESS_TEST:-workload}
@@ -40,23 +42,50 @@ fail() {
 for command in python3 awk sed; do
     command -v "$command" >/dev/null || fail "$command not found"
 done
-for file in design.json tb/bench.f "$sim_hook" "$monitor" "$liberty_dir/fakeram_256x64.lib" \
+for file in "$record" tb/bench.f "$sim_hook" "$monitor" "$liberty_dir/fakeram_256x64.lib" \
         "$liberty_dir/fakeram_256x128.lib"; do
     [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$work" || fail "can't make $work"
 rm -f "$work"/*.log "$work"/*.status "$work"/*.f
 
-# Read the RTL files and the clk period from the design record
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-    fail "no RTL file list in design.json"
-period_ns=$(python3 -c '
-import json
-clocks = [clock for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk"]
-print(clocks[0]["period_ns"])') || fail "no clk period in design.json"
+# Read the RTL files, defines, clk period and lane count of the design
+# record. The lane count is the record's MFIT_LANES, or else the RTL's own
+# default.
+read_record() {
+    python3 - "$record" "$1" <<'EOF'
+import json, re, sys
 
-# Write the file lists, the bench's own with the RTL of the design record
+record = json.load(open(sys.argv[1]))
+defines = record.get("defines") or {}
+if sys.argv[2] == "files":
+    print("\n".join(record["files"]))
+elif sys.argv[2] == "defines":
+    print(" ".join("%s=%s" % item for item in defines.items()))
+elif sys.argv[2] == "period":
+    print([clock for clock in record["clocks"] if clock["port"] == "clk"][0]["period_ns"])
+elif "MFIT_LANES" in defines:
+    print(defines["MFIT_LANES"])
+else:
+    found = [match for name in record["files"]
+             for match in re.findall(r"^\s*`define\s+MFIT_LANES\s+(\d+)", open(name).read(), re.M)]
+    if len(found) != 1:
+        sys.exit("no single default of MFIT_LANES in the RTL")
+    print(found[0])
+EOF
+}
+rtl_files=$(read_record files) || fail "no RTL file list in $record"
+record_defines=$(read_record defines) || fail "no defines readable in $record"
+period_ns=$(read_record period) || fail "no clk period in $record"
+lanes=$(read_record lanes) || fail "no lane count for $record"
+defines=${RTL_DEFINES-$record_defines}
+say "$config: $record, clk $period_ns ns, defines: ${defines:-none}, $lanes lanes expected"
+
+# Write the file lists, the bench's own with the defines and RTL of the design record
 {
+    for define in $defines; do
+        echo "+define+$define"
+    done
     grep '^[-+]' tb/bench.f
     echo "$rtl_files"
     grep -v '^[-+]' tb/bench.f | grep -v '^rtl/' | grep -v '^[[:space:]]*$'
@@ -75,7 +104,7 @@ run_bench() {
     local name=$1 file_list=$2 tops=$3
     shift 3
     local log=$work/$name.log
-    local shown=0 status count
+    local shown=0 status count reported
     say "$name run: $(grep -c -v '^[-+]' "$file_list") files, +test=$test_name +period_ns=$period_ns, log in $log"
     "$sim_hook" "$file_list" "$tops" "$log" - - - - +test="$test_name" +period_ns="$period_ns" "$@" &
     local pid=$!
@@ -93,6 +122,8 @@ run_bench() {
         grep -E 'ERROR|Error|error' "$log" | head -n 8 | sed 's/^/    /'
         fail "$name run: the bench failed (hook exit $status, $(grep -m 1 '^BENCH ' "$log" || echo 'no BENCH line')), see $log"
     fi
+    reported=$(sed -n 's/^FIGURE lanes //p' "$log" | tail -n 1)
+    [ "$reported" = "$lanes" ] || fail "$name run: the block reports ${reported:-no} lanes, $record gives $lanes"
     say "$name run: BENCH PASS after $((SECONDS - started)) s"
 }
 

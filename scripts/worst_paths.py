@@ -76,10 +76,10 @@ GROUPS = [
     Group("shift_hold", "Hold in shift", "shift", "FF", "min", scan=True),
 ]
 
-# Units of the clock-gate table, first match wins
+# Units of the clock-gate table, first match wins, after one row for each
+# lane that the run's netlist has
+LANE = r"^g_lane\[(\d+)\]\."
 UNITS = [
-    ("lane 0", r"^g_lane\[0\]\."),
-    ("lane 1", r"^g_lane\[1\]\."),
     ("accumulator", r"^u_accumulator\."),
     ("solver", r"^u_solver\."),
     ("interpolator", r"^u_interp\."),
@@ -134,6 +134,13 @@ def read_slacks(path):
 
 def worst(rows):
     return min(rows, key=lambda row: (row.slack_ps, row.end, row.start)) if rows else None
+
+
+def lane_units(rows):
+    lanes = sorted({int(lane) for row in rows for name in (row.start, row.end) for lane in re.findall(LANE, name)})
+    if not lanes:
+        raise Failure("no lane in the slack rows")
+    return [("lane %d" % lane, r"^g_lane\[%d\]\." % lane) for lane in lanes]
 
 
 # Take the files that sign-off's own timing script read
@@ -465,7 +472,7 @@ def update_record(path, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="worst paths by group from a sign-off run folder")
-    parser.add_argument("--run", default=os.path.join(ROOT, "build", "signoff", "mfit"),
+    parser.add_argument("--run", default=os.path.join(ROOT, "build", "signoff", os.environ.get("CONFIG", "mfit_1g25")),
                         help="sign-off output folder that holds timing/MODE/CORNER")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "paths"))
     parser.add_argument("--record", default="", help="run record whose tables are rewritten")
@@ -506,7 +513,9 @@ def main():
     enables = [row for row in tables[("func", "SS")] if row.side == "max" and re.search(GATE_ENABLE, row.end)]
     gates = []
     left = list(enables)
-    for unit, pattern in UNITS:
+    units = lane_units(tables[("func", "SS")]) + UNITS
+    say("lanes of the run: %s" % ", ".join(unit for unit, _ in units if unit.startswith("lane ")))
+    for unit, pattern in units:
         mine = [row for row in left if re.search(pattern, row.end)]
         left = [row for row in left if row not in mine]
         gates.append((unit, len(mine), worst(mine)))
