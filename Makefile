@@ -32,7 +32,7 @@ SIGNOFF = signoff
 SIGNOFF_JOBS ?= 2
 TEST_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all cases model test synth floorplan place cts route eco final gds early check-floorplan \
+.PHONY: all cases model test test-config synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
         power-windows clock-report scan-enable images layout-images views update-views signoff signoff-config project-checks ci ci-steps tool-commands \
         worst-paths power-breakdown isolation unit sram-access
@@ -47,8 +47,16 @@ cases:
 model:
 	$(MAKE) -C model test check-cases
 
-# Testbench on the RTL
+# Testbench on the RTL of every configuration
 test:
+	@status=0; \
+	for config in $(CONFIGS); do \
+	    echo "=== tests of $$config"; \
+	    $(MAKE) --no-print-directory CONFIG=$$config test-config || status=1; \
+	done; \
+	exit $$status
+
+test-config:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/test_$(CONFIG)
 
 # Synthesis
@@ -261,7 +269,8 @@ signoff-config: views
 	$(MAKE) --no-print-directory CONFIG=mfit_3lane $*
 
 # Continuous integration
-CI_STEPS = model test unit random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence
+CI_STEPS = model test unit random-start synth floorplan place early check-floorplan cts route eco check-layout equivalence \
+            3lane-check-floorplan
 
 ci:
 	.ci/run
