@@ -62,7 +62,7 @@ def read_straps(def_file):
             for name, found in straps.items()}
 
 
-def feed_points(straps):
+def feed_points(straps, shift):
     """Place a point on every strap at each crossing of the package's M8 rows."""
     points = {}
     for name, found in straps.items():
@@ -70,7 +70,9 @@ def feed_points(straps):
         low = max(span[1] for span in found) + EDGE_CLEARANCE
         high = min(span[2] for span in found) - EDGE_CLEARANCE
         rows = []
-        y = FIRST_Y[name]
+        y = FIRST_Y[name] + shift
+        while y - PITCH >= low:
+            y -= PITCH
         while y <= high:
             if y >= low:
                 rows.append(y)
@@ -81,11 +83,12 @@ def feed_points(straps):
     return points
 
 
-def section(points, def_file):
+def section(points, def_file, shift):
+    first = {name: min(y for _, y in found) for name, found in points.items()}
     lines = [
         f"{MARKER} where the ISP's M8 straps cross the block's M7 straps.",
         f"# The M8 straps of each net are taken {PITCH:g} um apart, VDD at y = "
-        f"{FIRST_Y['VDD']:g} + {PITCH:g}k um and VSS at y = {FIRST_Y['VSS']:g} + {PITCH:g}k um.",
+        f"{first['VDD']:g} + {PITCH:g}k um and VSS at y = {first['VSS']:g} + {PITCH:g}k um.",
         f"# Written by scripts/power_sources.py from the M7 straps of {def_file}.",
         "[power]",
     ]
@@ -102,16 +105,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--write", metavar="TOML", help="replace the section in this file")
+    parser.add_argument("--shift", type=float, default=0.0,
+                        help="move the M8 rows up by this many um, to try another alignment of the ISP's grid")
     args = parser.parse_args()
 
     print(f"reading the M7 straps of {args.def_file}")
     straps = read_straps(args.def_file)
     for name, found in straps.items():
         print(f"  {name}: {len(found)} straps")
-    points = feed_points(straps)
+    points = feed_points(straps, args.shift)
     for name, found in points.items():
         print(f"  {name}: {len(found)} feed points")
-    text = section(points, args.def_file)
+    text = section(points, args.def_file, args.shift)
 
     if not args.write:
         sys.stdout.write(text)
