@@ -11,7 +11,9 @@ fail() {
 
 # Read the settings, and the folder whose RTL files replace their namesakes if one is named
 override_dir=${1:-}
-out=${RANDSTART_OUT:-build/randstart/logs}
+config=${CONFIG:-mfit_1g25}
+record=${DESIGN_RECORD:-design.json}
+out=${RANDSTART_OUT:-build/randstart/$config}
 parallel=${RANDSTART_JOBS:-1}
 first_seed=${RANDSTART_FIRST_SEED:-1}
 reset_seeds=${RANDSTART_RESET_SEEDS:-12}
@@ -21,18 +23,44 @@ reset_tests="resets_core resets_reg resets_both"
 other_tests="registers workload stalls geometry frames degenerate"
 
 # Check that every tool and input is there
-for command in poppy timeout awk; do
+for command in poppy timeout awk python3; do
     command -v "$command" >/dev/null || fail "$command not found"
 done
 [ -f tb/bench.f ] || fail "tb/bench.f not found"
-for file in $(grep -v '^[-+]' tb/bench.f) tests/cases/resets.stim tests/cases/resets.exp; do
-    [ -f "$file" ] || fail "$file not found"
-done
+[ -f "$record" ] || fail "design record $record not found"
 if [ -n "$override_dir" ]; then
     [ -d "$override_dir" ] || fail "folder $override_dir not found"
 fi
 
-# Write the file list with the replacements
+# Read the RTL files, defines and lane count of the design record. The lane
+# count is the record's MFIT_LANES, or else the RTL's own default.
+read_record() {
+    python3 - "$record" "$1" <<'EOF'
+import json, re, sys
+
+record = json.load(open(sys.argv[1]))
+defines = record.get("defines") or {}
+if sys.argv[2] == "files":
+    print("\n".join(record["files"]))
+elif sys.argv[2] == "defines":
+    print(" ".join("%s=%s" % item for item in defines.items()))
+elif "MFIT_LANES" in defines:
+    print(defines["MFIT_LANES"])
+else:
+    found = [match for name in record["files"]
+             for match in re.findall(r"^\s*`define\s+MFIT_LANES\s+(\d+)", open(name).read(), re.M)]
+    if len(found) != 1:
+        sys.exit("no single default of MFIT_LANES in the RTL")
+    print(found[0])
+EOF
+}
+rtl_files=$(read_record files) || fail "no RTL file list in $record"
+record_defines=$(read_record defines) || fail "no defines readable in $record"
+lanes=$(read_record lanes) || fail "no lane count for $record"
+defines=${RTL_DEFINES-$record_defines}
+
+# Write the file list: the defines, the bench's options, the record's RTL and
+# the bench's own files, with the replacements
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.result
 file_list=$out/files.f
@@ -48,10 +76,20 @@ while read -r line; do
             ;;
     esac
     echo "$line" >>"$file_list"
-done <tb/bench.f
+done < <(
+    for define in $defines; do
+        echo "+define+$define"
+    done
+    grep '^[-+]' tb/bench.f
+    echo "$rtl_files"
+    grep -v '^[-+]' tb/bench.f | grep -v '^rtl/' | grep -v '^[[:space:]]*$'
+)
+for file in $(grep -v '^[-+]' "$file_list") tests/cases/resets.stim tests/cases/resets.exp; do
+    [ -f "$file" ] || fail "$file not found"
+done
 
 # Compile once, so that a broken source fails here and not in every run
-echo "random_start: compiling $file_list"
+echo "random_start: $config, compiling $file_list, defines: ${defines:-none}, $lanes lanes expected"
 poppy sim -f "$file_list" --top mfit_tb --two-state=random:"$first_seed" --two-state-module mfit --lint-only \
     --threads 1 --build-threads 1 >"$out/compile.log" 2>&1 || {
     grep -i 'error' "$out/compile.log" | head -n 10
@@ -66,13 +104,14 @@ run_one() {
     local name=${test}_seed$seed
     local log=$out/$name.log
     local started=$SECONDS
-    local status verdict reason bench asserts early
+    local status verdict reason bench asserts early reported
     timeout "$run_limit" poppy sim -f "$file_list" --top mfit_tb --seed "$seed" --threads 1 --build-threads 1 \
         --two-state=random:"$seed" --two-state-module mfit +test="$test" +seed="$seed" +random_start \
         >"$log" 2>&1
     status=$?
 
     bench=$(grep -m 1 '^BENCH ' "$log")
+    reported=$(sed -n 's/^FIGURE lanes //p' "$log" | tail -n 1)
     asserts=$(grep -c '^ERROR:' "$log")
     early=$(awk '
         /\] test .* clk [0-9.]+ ns/ { for (i = 1; i < NF; i++) if ($i == "clk") period = $(i + 1) * 1000 }
@@ -103,6 +142,9 @@ run_one() {
     elif ! grep -q 'random inputs before the first reset' "$log"; then
         verdict=FAIL
         reason="the bench drove no random inputs before the first reset"
+    elif [ "$reported" != "$lanes" ]; then
+        verdict=FAIL
+        reason="the block reports ${reported:-no} lanes, $record gives $lanes"
     fi
 
     # Print each run in one piece, since runs end side by side
