@@ -235,7 +235,7 @@ worst-paths:
 	python3 scripts/worst_paths.py --run $(SIGNOFF_OUT) --out $(PATHS_DIR) --record $(PATHS_RECORD)
 
 PROJECT_CHECKS = check-floorplan check-layout equivalence xcheck random-start views scan-shift check-vt check-utilization \
-                 check-gating power-windows isolation clock-report
+                 check-gating power-windows isolation clock-report scan-enable
 
 # Run every project check, and fail at the end if one failed
 project-checks: gds
