@@ -76,6 +76,24 @@ from = ["u_regs.*"]
 to = ["u_reg_port.*"]
 reason = "The read data is held from before xfer_done rises until the request falls, and the register port samples it on the synchronized done."
 
+
+# Committed hand-off views, each equal to the one that make views builds
+[[rebuilt]]
+committed = "views/1.4/mfit.lef"
+built = "$build/views/mfit.lef"
+
+[[rebuilt]]
+committed = "views/1.4/mfit_pins.txt"
+built = "$build/views/mfit_pins.txt"
+
+[[rebuilt]]
+committed = "views/1.4/mfit_*.sdc"
+built = "$build/views/mfit_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/mfit_*_*.lib"
+built = "$build/views/mfit_*_*.lib"
+
 # IR feed points where the ISP's M8 straps cross the block's M7 straps.
 # The M8 straps of each net are taken 20 um apart, VDD at y = 10 + 20k um and VSS at y = 20 + 20k um.
 # Written by scripts/power_sources.py from the M7 straps of build/mfit_3lane/final/mfit.def.
