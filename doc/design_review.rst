@@ -219,11 +219,11 @@ M1    The scan shift simulation cannot load the gated netlist:     medium   The 
 M2    The plan says the later SRAM clock helps the write paths.    low      The text gives sign-off's routed figures and says that the   sign-off slack, worst
       On the layout the tree stage pads hold into the late ring             padding costs more than the skew gives back. Every SRAM      paths of run 19
       banks, and the padded paths lose more at SS than the skew             path keeps more than four times the lanes' margin, so the
-      gives: the worst SRAM write falls from +88.8 to +56.1 ps,              gates stay level with the leaf buffers.
-      +50 ps, and the gate enables share the padded nets.
+      gives: the worst SRAM write falls from +88.8 to +56.1                 gates stay level with the leaf buffers.
+      ps, +50 ps, and the gate enables share the padded nets.
 M3    The whole block's ratios leave out the limits' fixed SRAM    low      The plan defines both pairs of ratios. The cells' ratios     ``make power-windows``
       power. Counted, idle is 37.6% and preview 51.2% of full,              are the requirement's, the block's count the SRAMs'
-      over 15% and 45%, and the plan does not say which                    edge-counted estimate, and the ratios with the fixed power
+      over 15% and 45%, and the plan does not say which                     edge-counted estimate, and the ratios with the fixed power
       definition the build judges.                                          are printed and not judged, with the reason.
 M4    The expected-power table gives 8.25 and 3.39 mW while its    low      The table takes the power windows' figures (8.32, 1.29 and   ``make power-windows``
       text adds to 8.26 and 3.36. The difference is the energy              3.39 mW), and the text says that they include the data
@@ -249,3 +249,65 @@ with 7.87 mW to spare on the bench's workload; the SLVT share at 20.7% and
 the gated-flop share at 96.6%. It did not simulate the resets, and the path
 from scan_en to the gates' test enables is timed in neither mode, as for
 every other clock gate.
+
+Three-lane derivative
+---------------------
+
+The plan of release 1.4 (the specification's section *Three-lane
+derivative*) was reviewed by a reviewer with no part in it, from the
+requirements, the derivative's limits and the plan, with the RTL at three
+lanes, the flow and the first two layouts to hand. The reviewer simulated
+the RTL at three lanes with the locked testbench, a monitor beside it, a
+solver bench and generated frames, and worked these cases: the accumulate
+loop with three products into each sum at 900 ps; frames of 2 x 2 tiles with
+four passes, 2 x 192 with one pass, 120 and 256 columns with three rows in
+flight and the solve latency with three problems on the two FMA pipelines;
+a frame change and back-to-back frames; par_ready held low with three rows
+in flight; three lanes reading three ring banks while the input writes; the
+third lane's product arrays over invalid and zero-weight tiles; crowding
+under the north edge; IR drop of the larger die; both power ratios; and the
+SRAM clocks led ahead of their registers.
+
+===== ============================================================ ======== ============================================================ ==========================
+No.   Failing case                                                 Severity Fix                                                          Covered by
+===== ============================================================ ======== ============================================================ ==========================
+T1    The 10 ps SRAM clock lead gives up setup margin to gain      medium   The lead stays, because it meets hold into the SRAM pins     sign-off slack and clocks
+      margin on SRAM paths that did not need it. The register               without padding (694 hold buffers in front of SRAM pins      of both layouts, run 22;
+      clock spread at SS rises from 26.8 to 39.3 ps, above the              fall to 52), and sign-off's cost is 3.6 ps of setup          ``make clock-report``
+      tree's 30 ps bound, and the layout tool's setup slack falls           (+24.5 to +20.9 ps at SS) with hold at FF unchanged
+      from +20.1 to +12.1 ps. The lead is aimed at SS, where hold           (+7.7 and +7.8 ps). The plan gives both corners: the SRAMs
+      is not at stake: at FF the SRAMs come out level with their            are up to 24 ps ahead at SS and level at FF. Sign-off's
+      drivers. The plan gives no FF figure and no gate-enable               clocks check passes on the led tree. The gate enables'
+      slack.                                                                slack is in the worst-paths table of run 23.
+T2    A pass at 256 columns is 258 cycles, not 256, and the        low      The plan gives 258 cycles a pass, a sustained period of      ``+test=workload``
+      sustained period is 1,032 cycles a row. Rows retire in                1,032 cycles, and the bench's dependence on the frame        (row_cycles), lane
+      groups of three, so the bench's 16-row figure (1,112.6)               height with its worst case, 3,386 against 3,600. The bench   scaling script
+      depends on the frame height and could read up to about                is locked and keeps its 16-row measure.
+      1,129 cycles.
+T3    The plan quotes the workload's solve latency (344 cycles)    low      The plan quotes 380 cycles over the runs, the solver         ``+test=geometry``
+      where the longest over the bench's runs is 380                        bench's 394, and says that the lanes wait below about 181    (param_latency 380),
+      (``geometry``), and does not say below how many columns the           columns at three lanes, with the 120-column figure.          solver unit bench
+      lanes wait at three lanes (about 181).
+T4    The integration notes have nothing for the derivative: its   low      The integration notes give the derivative's die, pins,       ``views/1.4/mfit_pins.txt``
+      die, 25 VSS and 24 VDD straps, 200 and 192 feed points and            straps, feed points, IR, power, scan chains, the cell name   against the notes
+      pin spans. The floorplan text still says that the outline             and whether a chip can hold both blocks. The floorplan text
+      is not fixed.                                                         is corrected.
+T5    The IR feed points assume that the ISP's M8 straps line up   low      Sign-off's IR was run again with the M8 rows moved up        sign-off ir, run 23
+      with the block's lower edge. The strap ends then run 15.2 um          10 um, and the integration notes give both figures.
+      (VDD, top) and 18.9 um (VSS, bottom) from the nearest feed,
+      as in the grade, but the plan gives no expected drop.
+===== ============================================================ ======== ============================================================ ==========================
+
+The review found no fault in the function or the timing, and no case that
+calls for an RTL change. It found consistent: the accumulate loop is still
+one 56-bit add, with the three products added a cycle earlier in the
+pre-add; every frame case within 1,200 cycles a row and 500 cycles of
+latency; back-to-back frames, including a generated burst of six frames of
+different sizes, exact under the stall patterns; par_ready held low for up
+to 6,000 cycles at frame boundaries with no overflow or lost beat; the
+three lanes always reading three different ring banks, with the input
+waiting at most two cycles in a row; the third lane's product stages loading
+only on usable tiles with a weight; no gcell overflow under the north edge
+with the pin-face bands; the power ratios of 6.81% and 24.6% for the cells
+and 7.62% and 26.3% with the SRAMs' estimate; the BUILD register, the
+resets, the 16 scan chains and the frozen outline.

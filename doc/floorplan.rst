@@ -41,8 +41,8 @@ Aspect ratio of the die         1.600
 Starting utilization            63.08%
 =============================== ==========================
 
-The outline is frozen in ``flow/outline.mk`` (``CORE_WIDTH`` and
-``CORE_HEIGHT``). An earlier outline of 234.144 x 145.260 um was sized from
+The outline is frozen in the configuration's settings file,
+``flow/mfit_1g25.mk`` (``CORE_WIDTH`` and ``CORE_HEIGHT``). An earlier outline of 234.144 x 145.260 um was sized from
 the synthesized flip-flops, which are smaller than their scan twins, and
 gave 66.3% after the swap, so the stage now swaps the flops before it sizes
 the core. The floorplan stage still prints the size that the current
@@ -314,11 +314,10 @@ Three-lane derivative
 The three-lane derivative (``make CONFIG=mfit_3lane``) runs the same stages
 with the same settings, in a larger outline of its own. Its outline, the
 reasons for its floorplan and the region densities at placement are given
-in the section *Three-lane derivative* of the *MFIT specification*. Until
-the derivative's RTL freeze, ``flow/mfit_3lane.mk`` sets no ``CORE_WIDTH``
-or ``CORE_HEIGHT``, so the floorplan stage uses the size that the netlist
-gives (a core of 263.520 x 164.160 um) and writes it to
-``build/mfit_3lane/floorplan/outline.mk``.
+in the section *Three-lane derivative* of the *MFIT specification*. The
+floorplan stage sized the core from the derivative's first synthesis
+(263.520 x 164.160 um), and the RTL freeze fixed that outline in
+``flow/mfit_3lane.mk``.
 
 Because the macros are placed from the core's edges, the tile ring keeps
 its x positions and orientations and moves up with the north edge, to

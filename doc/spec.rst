@@ -976,15 +976,28 @@ The units that change with LANES keep their pipelines:
   others.
 - The solver gains a third context (SLOTS = 3), and three problems share the
   two FMA pipelines. The last write then comes up to 411 cycles after the
-  first converted sum (see *Throughput and latency*). The bench measures a
-  solve latency of 344 cycles at three lanes, against the limit of 500 on
-  bench_max_param_latency.
+  first converted sum (see *Throughput and latency*). At three lanes the
+  workload's solve latency is 344 cycles, and the longest over the bench's
+  runs is 380 cycles (``geometry``), against the limit of 500 on
+  bench_max_param_latency. The solver's unit bench, with three problems
+  28 cycles apart, gives 394 cycles from snapshot to result.
 - The tile ring serves three lanes a cycle from three of its eight banks. A
   read wins its bank, so the input stage writes to any of the other five
   and waits a cycle when its bank is being read.
 
-A pass at C = 256 is 256 cycles. The bench measures 1,112.6 cycles a row at
-three lanes, which gives 3,337.8 against the limit of 3,600.
+An interior pass at C = 256 is 86 steps of three columns over three window
+rows, 258 cycles, and four passes give a sustained row period of 1,032
+cycles. Rows retire in groups of three, so the bench's figure, timed over
+16 rows, depends on where the groups fall in the frame: the workload gives
+1,112.6 cycles a row, 3,337.8 against the limit of 3,600, and frame heights
+that end a group badly would give up to about 1,129 (3,386).
+
+With three rows in flight the lanes wait when the other two rows' passes,
+2 x 258 cycles at 256 columns, are shorter than the round trip of a pass
+(the ring read, 15 lane stages and about 346 cycles of solve). The lanes
+therefore wait below about 181 columns at three lanes, against about 240 at
+two lanes. At 120 columns they are idle for about 130 cycles a round, and a
+row takes about 740 cycles, still within 1,200.
 
 The first placement of the derivative was timed at SS at 900 ps with the
 scan flip-flops, the clock gates, the derates and the setup uncertainty in,
