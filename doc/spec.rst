@@ -6,7 +6,9 @@ block-matching vectors and streams per-pixel-row parameter sets to the warper.
 It is one flat hard macro, ``mfit``, in the ASAP7 kit, in two speed grades
 of one function, outline and pin order: 1.11 GHz (900 ps, releases 1.0 and
 1.1) and 1.25 GHz (800 ps, release 1.2, section *1.25 GHz grade*, and release
-1.3, which gates the SRAM clocks, section *Memory clock gating*). The ISP
+1.3, which gates the SRAM clocks, section *Memory clock gating*). Release
+1.4 is a derivative with three residual lanes at 1.11 GHz, in an outline of
+its own, for a faster camera pipe (section *Three-lane derivative*). The ISP
 instantiates it twice, once per camera pipe. Ports,
 registers and the outcome of colliding requests are given in the interface
 document (*MFIT interface*). This document gives the function, the number
