@@ -34,7 +34,7 @@ TEST_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: all cases model test test-config synth floorplan place cts route eco final gds early check-floorplan \
         check-layout equivalence xcheck random-start scan-shift check-vt check-utilization check-gating \
-        power-windows clock-report scan-enable images layout-images views update-views signoff signoff-config project-checks ci ci-steps tool-commands \
+        power-windows clock-report scan-enable images layout-images views update-views signoff signoff-config $(CONFIGS:%=signoff-%) project-checks ci ci-steps tool-commands \
         worst-paths power-breakdown isolation unit sram-access
 
 all: place
@@ -247,14 +247,13 @@ project-checks: gds
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "every project check passed"
 
-# Full sign-off of every configuration, then the project checks of its layout
-signoff:
-	@status=0; \
-	for config in $(CONFIGS); do \
-	    echo "=== sign-off of $$config"; \
-	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
-	done; \
-	exit $$status
+# Full sign-off of every configuration, then the project checks of its
+# layout. The configurations build into folders of their own, so make -j2
+# signs them off side by side.
+signoff: $(CONFIGS:%=signoff-%)
+
+$(CONFIGS:%=signoff-%): signoff-%:
+	$(MAKE) --no-print-directory CONFIG=$* signoff-config
 
 signoff-config: views
 	@mkdir -p build/signoff; status=0; \
