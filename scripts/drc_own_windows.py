@@ -16,7 +16,7 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from drc_windows import COLS, DIE_H, DIE_W, ROWS, window_of  # noqa: E402
+from drc_windows import COLS, DIE_H, DIE_W, ROWS, check_die, window_of  # noqa: E402
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "drc", "asap7.lydrc")
 KLAYOUT = os.environ.get("KLAYOUT", "klayout")
@@ -256,6 +256,7 @@ def main():
         say(f"checking {arguments.gds}, an edited copy of it")
     covered, stock, signoff = set(), set(), []
     for folder in arguments.runs:
+        check_die(folder)
         windows, markers = read_run(folder, digest)
         covered |= windows
         stock |= {marker[0] for marker in markers}
