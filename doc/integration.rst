@@ -4,8 +4,73 @@ MFIT integration notes
 ``mfit`` is delivered as one hard macro for the ISP's data channel. This
 note is for you if you place it, supply it, time it at the top or test it.
 Ports, registers and resets are in the *MFIT interface*, and the floorplan
-is in *MFIT floorplan*. Where the releases or the two speed grades differ,
-a section gives each.
+is in *MFIT floorplan*. Where the releases, the two speed grades or the
+three-lane derivative differ, a section gives each.
+
+Taking the three-lane derivative
+--------------------------------
+
+Release 1.4 is the three-lane derivative, ``mfit_3lane``: the block's
+function with three residual lanes, at 1.11 GHz, for a camera pipe that
+needs a tile row in at most 1,200 cycles. Its ports, pin names and pin
+order along each edge are those of release 1.3, and so are its registers,
+resets and test mode (the BUILD register reads 3). It has an outline of its
+own, so you floorplan, pin and supply it as a new macro:
+
+============================= ==============================================
+Item                          Derivative (release 1.4)
+============================= ==============================================
+Cell name                     ``mfit``, as the grade's
+Die                           265.680 x 166.320 um (44,188 um2), M1 to M7
+                              blocked over the whole die
+North edge, M5                196 pins, ``vec_data[0]`` to ``par_ready``,
+                              centres x = 2.076 to 263.580 um
+West edge, M4                 116 pins, ``scan_in[0]`` to ``reg_rdata[31]``,
+                              centres y = 2.076 to 64.188 um
+M7 straps                     25 VSS at x = 3.78 + 10.8 k um (to 262.98 um)
+                              and 24 VDD at x = 9.18 + 10.8 k um (to
+                              257.58 um), 0.544 um wide, full core height
+Core clock                    900 ps, port budgets 405 ps (vector link),
+                              360 ps (parameter link), 2.0 ns (register
+                              port), scan ports and rst_n 450 ps
+Core reset                    4 clk cycles, 3.6 ns at 900 ps
+Scan chains                   chains 3, 7, 11 and 14 hold 1,401 flip-flops,
+                              the other clk chains 1,400, chain 15 holds 82
+Views                         ``views/1.4/`` and ``build/mfit_3lane/views/``
+                              (``make CONFIG=mfit_3lane views``)
+============================= ==============================================
+
+Both the grade and the derivative are delivered as ``mfit``. A chip can
+hold one of each, since they share no signal and each has its own clock,
+but you must first rename one of them in every view (the GDS top cell, the
+LEF macro, the Liberty cell and the netlist module), because two different
+cells of one name cannot stand in one library. The SRAM and standard cells
+inside are the kit's and are shared. The derivative needs its clk at
+900 ps or slower, and the grade's 800 ps clock is too fast for it.
+
+Sign-off measures the derivative's static drop as for the grade, with M8
+straps of each net taken 20 um apart from the macro's lower edge (VDD at
+y = 10 + 20 k um, VSS at y = 20 + 20 k um), which gives 192 VDD and 200 VSS
+feed points. It reads 1.10% (7.68 mV) on VDD and 1.04% (7.30 mV) on VSS against
+3% (run 23), which leaves 1.90% (13.3 mV) and 1.96% (13.7 mV) for your grid at
+the feed points. With the M8 rows moved up 10 um it reads 1.02% on VDD and 1.12% on VSS.
+
+At TT the derivative draws, on the specification's windows at 900 ps (run
+23, the SRAM columns are estimates from the abstracts):
+
+========= ============== ============== ==============
+Window    Cells          SRAMs          Sum
+          (measured)     (estimate)     (estimate)
+========= ============== ============== ==============
+full      59.13 mW       10.62 mW       69.74 mW
+idle      4.01 mW        1.29 mW        5.29 mW
+preview   14.54 mW       3.81 mW        18.35 mW
+========= ============== ============== ==============
+
+The cells' idle and preview ratios are 6.77% and 24.59% of full load, and
+the sum's 7.59% and 26.31%. Sign-off's power over its whole workload is
+58.53 mW, which includes the limits' fixed 2.0 mW for each 256x64
+macro and 3.5 mW for each 256x128 macro (23.0 mW).
 
 Taking the 1.25 GHz grade
 -------------------------
@@ -301,7 +366,11 @@ To enter shift mode:
 1. Stop clk and reg_clk low after the last functional edge.
 2. Raise scan_en. Both SDC files and both sets of timing models hold scan_en
    by case analysis, so it is not timed against either clock and must only
-   change while both clocks are stopped.
+   change while both clocks are stopped. ``make scan-enable`` reports how
+   long it takes to settle: from the pin, scan_en must be stable 1.03 ns
+   before the next clk edge and 0.65 ns before the next reg_clk edge in
+   the grade, and 1.47 ns and 0.74 ns in the derivative, both more than a
+   clk period, at SS.
 3. Run both clocks at up to 100 MHz (10 ns). The clock gates take scan_en on
    their test enable, so every chain shifts on every edge.
 4. Drive each scan_in within 3.0 ns after the rising edge of its chain's

@@ -1,9 +1,12 @@
 MFIT releases
 =============
 
-Each release is a commit of this repository. The head builds release 1.3,
-the 1.25 GHz grade with gated SRAM clocks, and only that. Releases 1.0, 1.1
-and 1.2 build from their own release commits with the installed tools.
+Each release is a commit of this repository. The head builds two
+configurations: release 1.4, the three-lane derivative at 1.11 GHz
+(``make CONFIG=mfit_3lane views``), and release 1.3, the 1.25 GHz grade with
+gated SRAM clocks (``make views``), whose build at the head gives release
+1.3's digests. Releases 1.0, 1.1 and 1.2 build from their own release
+commits with the installed tools.
 Check one out in a worktree of its own and build it there:
 
 .. code-block:: text
@@ -21,10 +24,67 @@ with every digest and text view equal, and run 19 rebuilt release 1.2's
 GDS and netlist with their digests equal.
 
 Sign-off of those commits is not run again. Its lock check compares a
-checkout with today's lock, which holds the grade's limits of release 1.3,
-so on an older commit ``signoff lock`` fails on
-``signoff/mfit_1g25.limits.toml`` and ``tb/pending``, and on 1.0 and 1.1
+checkout with today's lock, which holds the derivative's limits of release
+1.4 beside the grade's, so on an older commit ``signoff lock`` fails on
+the limits files and ``tb/pending``, and on 1.0 and 1.1
 on ``tb/mfit_tb.sv`` too. Their sign-off records are runs 10, 12 and 18.
+
+Release 1.4
+-----------
+
+Release 1.4 of the ``mfit`` macro is the three-lane derivative: the
+mainline RTL at LANES = 3, closed at 1.11 GHz (900 ps at SS) in an outline
+of its own, 265.680 x 166.320 um, and signed off by
+``signoff/mfit_3lane.toml`` against the derivative's limits. Its function,
+ports, pin names and pin order are those of release 1.3, and it takes a
+tile row in at most 1,200 cycles where the grade takes 1,800. You build it
+with ``make CONFIG=mfit_3lane views`` into ``build/mfit_3lane/``. The
+specification's section *Three-lane derivative* has the plan, and runs 21
+to 23 of the run records the first synthesis, the first layout and the
+closure.
+
+The text views are committed in ``views/1.4/``. The GDS, the final netlist
+and the SPEF files stay in the build folder (``build/mfit_3lane/views/``),
+with these digests in ``SHA256SUMS``:
+
+================= ==================================================================== ==========
+File              SHA-256                                                              Committed
+================= ==================================================================== ==========
+``mfit.gds``      ``bea11f7444beec89f3e9a62686c3bcb0b9c723c3ee3658513f5c4259a4b89600`` no
+``mfit.v``        ``3b286a7c1d315bc2b028818fe59c28f44002077b8b209a46e574cb513cda8158`` no
+``mfit_SS.spef``  ``4bf6adf8096c98e6e9be813cb99492d755ee8714901811c6e358c2122c730109`` no
+``mfit_FF.spef``  the same as ``mfit_SS.spef``                                         no
+``mfit_TT.spef``  the same as ``mfit_SS.spef``                                         no
+``mfit.lef``      the derivative's outline, held by sign-off's rebuilt check           ``views/1.4/``
+``mfit_pins.txt`` release 1.3's pin names and order, held by sign-off's rebuilt check  ``views/1.4/``
+``mfit_*.sdc``    held by sign-off's rebuilt check (both modes)                        ``views/1.4/``
+``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.4/``
+================= ==================================================================== ==========
+
+Known limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's cell is named ``mfit``, as the grade's is. A chip that
+  holds both must rename one of them in every view (GDS top cell, LEF
+  macro, Liberty cell, netlist module), which the project does not deliver.
+- The SRAMs are clocked up to 24 ps ahead of the registers that drive them
+  at SS and level with them at FF. The gates load the upper tree nets that
+  they share, which spreads the register clock arrivals from 26.8 to
+  39.3 ps at SS and costs 3.6 ps of setup at sign-off (run 22).
+- The power figures rest on the SRAMs' typical-only abstracts, and the
+  whole block's idle and preview ratios are estimates. With the limits'
+  fixed 23.0 mW of SRAM power counted they would be 30.51% and 44.58%, which
+  is not judged.
+- The bench's row period at three lanes depends on where the groups of
+  three rows fall in the frame: the workload reads 1,112.6 cycles a row,
+  and other frame heights would read up to about 1,129 (3,386 against
+  3,600). The lanes wait for the solve below about 181 columns.
+- The paths from ``scan_en`` are timed in neither mode. ``make
+  scan-enable`` reports that ``scan_en`` must be stable 1.47 ns before a clk
+  edge, so it must change only while the clocks are stopped or slow.
+- The limits of releases 1.2 and 1.3 on the SRAM models, glitch power, the
+  kappa[2] and kappa[5] checks and the timing models' crossing bounds hold
+  for 1.4 as well.
 
 Release 1.3
 -----------
@@ -52,8 +112,8 @@ File              SHA-256                                                       
 ``mfit_SS.spef``  ``e515a638c235f45a366169cc03d603fb07bfc9921482b4c8565f4e34c4934f5d`` no
 ``mfit_FF.spef``  the same as ``mfit_SS.spef``                                         no
 ``mfit_TT.spef``  the same as ``mfit_SS.spef``                                         no
-``mfit.lef``      the same as every earlier release, held by sign-off's rebuilt check ``views/1.3/``
-``mfit_pins.txt`` the same as every earlier release, held by sign-off's rebuilt check ``views/1.3/``
+``mfit.lef``      the same as every earlier release, held by the rebuilt check         ``views/1.3/``
+``mfit_pins.txt`` the same as every earlier release, held by the rebuilt check         ``views/1.3/``
 ``mfit_*.sdc``    held by sign-off's rebuilt check (both modes)                        ``views/1.3/``
 ``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.3/``
 ================= ==================================================================== ==========
