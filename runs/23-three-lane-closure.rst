@@ -134,3 +134,92 @@ leaves off, the working tree of commit c21ab7a rebuilt the grade's stages
 from synthesis to the final layout, with the final DEF and netlist equal to
 that clone's. The release runs build the grade again from the release
 commit.
+
+.. Tables from make worst-paths, begin
+
+Figures from the sign-off run in ``build/signoff/3l_record`` (the record run of this run, on
+the working tree of commit 68eddfa), timed again by ``make worst-paths``, every slack within
+1 ps of sign-off's.
+
+========================================= ============== ======== ======= ======= =======
+Group                                     Check          Slack ps Data ps Skew ps CRPR ps
+========================================= ============== ======== ======= ======= =======
+Vector-link input                         func SS setup  +80.6    345.7   -24.6   +0.0
+par_ready to the output register and FIFO func SS setup  +105.1   329.8   -40.3   +0.0
+Parameter-link output                     func SS setup  +193.2   327.5   +7.7    +0.0
+Register port and reg_clk                 func SS setup  +616.8   224.1   n/a     n/a
+Lane register to register                 func SS setup  +20.9    811.7   -40.2   +18.7
+Accumulate loop                           func SS setup  +70.1    742.1   -48.4   +20.1
+Solver                                    func SS setup  +28.5    804.3   -33.1   +13.2
+Interpolator                              func SS setup  +30.5    787.6   -48.5   +27.1
+SRAM read                                 func SS setup  +165.5   656.8   -27.2   +13.2
+SRAM write                                func SS setup  +110.0   680.7   -51.1   +18.7
+Clock-gate enable                         func SS setup  +106.4   555.7   -133.0  +13.2
+SRAM clock-gate enable                    func SS setup  +169.1   593.2   -95.3   +32.2
+Hold into the SRAMs                       func FF hold   +15.3    96.7    +34.1   -12.7
+Hold at the SRAM clock gates              func FF hold   +113.6   106.8   +6.7    -12.7
+Hold in func                              func FF hold   +7.8     37.8    +26.2   -13.4
+Setup in shift                            shift SS setup +616.8   224.1   n/a     n/a
+Hold in shift                             shift FF hold  +7.8     37.8    +26.2   -13.4
+========================================= ============== ======== ======= ======= =======
+
+========================================= ====================================================== =====================================================
+Group                                     Startpoint                                             Endpoint
+========================================= ====================================================== =====================================================
+Vector-link input                         ``vec_data[36]``                                       ``u_input.pushed_word[36]$_DFF_P_/D``
+par_ready to the output register and FIFO ``par_ready``                                          ``u_interp.out_q[92]$_DFFE_PP_/D``
+Parameter-link output                     ``u_core_reset.stage2$_DFF_P_/QN``                     ``par_valid``
+Register port and reg_clk                 ``u_reg_port.xfer_write$_DFF_P_/QN``                   ``u_regs.cmd_write_q$_DFF_P_/D``
+Lane register to register                 ``g_lane[2].u_lane.u_entries.q[21]$_DFF_P_/QN``        ``g_lane[2].u_lane.use_products[11]$_SDFF_PP0_/D``
+Accumulate loop                           ``u_accumulator.u_presum.q[98]$_DFF_P_/QN``            ``u_accumulator.sums[1343]$_DFF_P_/D``
+Solver                                    ``u_solver.g_pipe[1].u_fma.s3_mag[67]$_DFF_P_/QN``     ``u_solver.g_pipe[1].u_fma.s4_exp_next[7]$_DFF_P_/D``
+Interpolator                              ``u_interp.s1_m_q[2]$_DFF_P_/QN``                      ``u_interp.s2_product_q[25]$_DFF_P_/D``
+SRAM read                                 ``u_param_store.g_bank[1].u_sram.u_macro/rd_out[120]`` ``u_sequencer.g_slot[1].params_q[15]$_DFF_P_/D``
+SRAM write                                ``u_input.read_pointer[0]$_SDFF_PP0_/QN``              ``u_ring.g_bank[4].u_sram.u_macro/wd_in[5]``
+Clock-gate enable                         ``u_param_store.ir_rvalid$_SDFF_PP0_/QN``              ``u_interp.u_window_gate.u_icg/ENA``
+SRAM clock-gate enable                    ``u_input.pushed_q$_SDFF_PP0_/QN``                     ``u_ring.g_bank[0].u_sram_gate.u_icg/ENA``
+Hold into the SRAMs                       ``u_input.col_q[2]$_SDFFE_PP0P_/QN``                   ``u_ring.g_bank[1].u_sram.u_macro/we_in``
+Hold at the SRAM clock gates              ``u_input.col_q[1]$_SDFFE_PP0P_/QN``                   ``u_ring.g_bank[4].u_sram_gate.u_icg/ENA``
+Hold in func                              ``g_lane[1].u_lane.u_products.q[537]$_DFF_P_/QN``      ``g_lane[0].u_lane.u_products.q[536]$_DFF_P_/SI``
+Setup in shift                            ``u_reg_port.xfer_write$_DFF_P_/QN``                   ``u_regs.cmd_write_q$_DFF_P_/D``
+Hold in shift                             ``g_lane[1].u_lane.u_products.q[537]$_DFF_P_/QN``      ``g_lane[0].u_lane.u_products.q[536]$_DFF_P_/SI``
+========================================= ====================================================== =====================================================
+
+========================================= ===========================================================================================================================================
+Group                                     What limits it
+========================================= ===========================================================================================================================================
+Vector-link input                         The port budget: the input arrives 405 ps after the mean clock, ahead of 345.7 ps of data delay.
+par_ready to the output register and FIFO The port budget: the input arrives 360 ps after the mean clock, ahead of 329.8 ps of data delay.
+Parameter-link output                     The port budget: the output is due 360 ps before the next mean clock, after 327.5 ps of data delay.
+Register port and reg_clk                 The 900 ps max-delay bound of the crossing, without clock latency, after 224.1 ps of data delay.
+Lane register to register                 The logic depth: 26 cells, led by 6 FAx1 and 5 INVx1, with 5 buffers or inverters, in 811.7 ps of data delay.
+Accumulate loop                           The logic depth: 17 cells, led by 5 FAx1 and 2 AO32x1, with 2 buffers or inverters, in 742.1 ps of data delay.
+Solver                                    The logic depth: 20 cells, led by 6 FAx1 and 4 AND2x2, with 5 buffers or inverters, in 804.3 ps of data delay.
+Interpolator                              The logic depth: 20 cells, led by 3 FAx1 and 3 MAJx2, with 2 buffers or inverters, in 787.6 ps of data delay.
+SRAM read                                 The SRAM's clock-to-output of 239.8 ps, in 656.8 ps of data delay.
+SRAM write                                The logic depth: 9 cells, led by 2 OR2x2 and 1 BUFx2, with 5 buffers or inverters, in 680.7 ps of data delay.
+Clock-gate enable                         The gate's clock pin, 133.0 ps earlier in the tree than the launching clock pin, and its 91.1 ps enable setup.
+SRAM clock-gate enable                    The gate's clock pin, 95.3 ps earlier in the tree than the launching clock pin, and its 47.5 ps enable setup.
+Hold into the SRAMs                       A short path of 2 cells and 96.7 ps, against a capture clock 34.1 ps later than the launch clock.
+Hold at the SRAM clock gates              A short path of 3 cells and 106.8 ps, against a capture clock 6.7 ps later than the launch clock.
+Hold in func                              A direct connection from the launching flop, 37.8 ps with its clock-to-output, against a capture clock 26.2 ps later than the launch clock.
+Setup in shift                            The 900 ps max-delay bound of the crossing, without clock latency, after 224.1 ps of data delay.
+Hold in shift                             A direct connection from the launching flop, 37.8 ps with its clock-to-output, against a capture clock 26.2 ps later than the launch clock.
+========================================= ===========================================================================================================================================
+
+============== ===== ======== ===================================================
+Unit           Gates Worst ps Enable pin
+============== ===== ======== ===================================================
+lane 0         38    +427.2   ``g_lane[0].u_lane.u_products.u_gate.u_icg/ENA``
+lane 1         38    +455.8   ``g_lane[1].u_lane.u_operands_11.u_gate.u_icg/ENA``
+lane 2         38    +420.8   ``g_lane[2].u_lane.u_products.u_gate.u_icg/ENA``
+accumulator    3     +397.3   ``u_accumulator.u_sums_gate.u_icg/ENA``
+solver         107   +412.3   ``u_solver.g_pipe[0].u_fma.u_gate_s2.u_icg/ENA``
+interpolator   30    +106.4   ``u_interp.u_window_gate.u_icg/ENA``
+registers      11    +323.5   ``u_regs.u_stg_gate.u_icg/ENA``
+sequencer      14    +216.8   ``u_sequencer.g_slot[2].u_set_gate.u_icg/ENA``
+ring and input 17    +169.1   ``u_ring.g_bank[0].u_sram_gate.u_icg/ENA``
+the rest       130   +216.7   ``u_param_store.g_bank[1].u_sram_gate.u_icg/ENA``
+============== ===== ======== ===================================================
+
+.. Tables from make worst-paths, end
