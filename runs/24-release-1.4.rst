@@ -1,0 +1,71 @@
+Run 24: release 1.4, DRC on every window and the release runs
+=============================================================
+
+This run takes the flow's DRC deck to every one of the 459 windows of
+release 1.4's GDS and repeats the release's sign-off on clean checkouts of
+the release commit, a6daea5.
+
+DRC on every window
+-------------------
+
+The derivative's die is cut into 27 by 17 windows, 459 in all, and
+sign-off's drc check runs the deck on a draw of 92 of them. Sign-off ran
+three draws of the release GDS (sha256 bea11f74…), each passing 3 of 3
+items with no marker in a judged rule: the default draw in the record run
+of run 23 (57,538 markers in 12 stock rules), and seeds 12 and 27
+(``signoff run signoff/mfit_3lane.toml --only drc --seed N -j 3``, 58,921
+markers in 14 stock rules and 56,551 in 12). The window scripts now take the
+die from ``DRC_DIE`` (commit 52345b3):
+
+.. code-block:: text
+
+   $ DRC_DIE=265.68,166.32 $PYTHON_EXE scripts/drc_windows.py 3l_record 3l_drc_s12 3l_drc_s27
+   3l_record: 92 windows
+   3l_drc_s12: 92 windows
+   3l_drc_s27: 92 windows
+   distinct windows over 3 runs: 207 of 459
+
+The project's script ran the flow's deck on the other 252 windows in
+47 minutes on six jobs:
+
+.. code-block:: text
+
+     rule                          markers  windows  stock
+     GATE.S.1                           77        3  yes
+     LIG.LISD.S.7                      318       12  yes
+     LIG.S.4-5                        8839      165  yes
+     M1.S.2                           9198      165  yes
+     M4.S.3                             47       26  yes
+     M4.S.4                             27       17  yes
+     M4.S.5                           4591      154  yes
+     M5.S.5                           1271      130  yes
+     V0.S.1                            222       67  yes
+     V1.S.4                              5        3  yes
+     V2.M3.AUX.2                      9341      163  yes
+     V4.M5.AUX.2                     26344      247  yes
+     V5.M6.AUX.2                     20700      252  yes
+     V6.M7.AUX.2                     23995      252  yes
+   drc_own_windows: done in 2819 s
+   drc_own_windows: DRC OWN WINDOWS PASS: every marker in the 252 windows lies in a rule that sign-off named stock
+
+No latch-up (ACTIVE.LUP.1) marker was found. Every one of the 459 windows
+of the release GDS has therefore been through the deck, 207 in sign-off's
+draws and 252 in the project's script, which checks no spacing between an
+SRAM pin and a wire.
+
+Release runs
+------------
+
+Two clean clones of the repository at commit a6daea5, each with its own
+build folder, ran the release's sign-off commands side by side:
+
+- ``make -j2 signoff SIGNOFF_JOBS=3`` built both configurations. The
+  grade's views gave release 1.3's digests (GDS 85033d68…, netlist
+  1fa8eff4…, SPEF e515a638…) and the derivative's those of
+  ``doc/release.rst`` (GDS bea11f74…, netlist 3b286a7c…, SPEF 4bf6adf8…),
+  with every text view equal to the committed one.
+- ``make CONFIG=mfit_3lane views`` and then ``signoff run
+  signoff/mfit_3lane.toml --release -j 3`` built the same derivative
+  digests.
+
+The sign-off verdicts of both runs follow once they end.
