@@ -63,9 +63,21 @@ build folder, ran the release's sign-off commands side by side:
   grade's views gave release 1.3's digests (GDS 85033d68…, netlist
   1fa8eff4…, SPEF e515a638…) and the derivative's those of
   ``doc/release.rst`` (GDS bea11f74…, netlist 3b286a7c…, SPEF 4bf6adf8…),
-  with every text view equal to the committed one.
+  with every text view equal to the committed one. The grade's sign-off
+  ended in ``SIGNOFF PASS mfit_1g25: 30 passed; not applicable: frozen,
+  antenna, levels, faults``, its record check holding all 25 figures to
+  the rows of run 19, and every project check of the grade passed. Every
+  project check of the derivative passed as well.
 - ``make CONFIG=mfit_3lane views`` and then ``signoff run
   signoff/mfit_3lane.toml --release -j 3`` built the same derivative
   digests.
 
-The sign-off verdicts of both runs follow once they end.
+The derivative's two sign-off runs did not end. About 20 minutes in, with
+three sign-off runs, the project checks' simulations, the DRC script and a
+CI run on the machine's 47 GB at once, the out-of-memory killer stopped
+both of them (``Out of memory: Killed process ... (python3) ...
+anon-rss:8081044kB``), after the crossings and grid checks had passed. Both
+were started again alone at 09:07 (``make signoff-mfit_3lane`` in the
+first clone, the ``--release`` run in the second), and were still at work
+when this record was last written, the equiv check passed in one of them.
+The derivative's release verdicts therefore stand open.
