@@ -77,7 +77,12 @@ three sign-off runs, the project checks' simulations, the DRC script and a
 CI run on the machine's 47 GB at once, the out-of-memory killer stopped
 both of them (``Out of memory: Killed process ... (python3) ...
 anon-rss:8081044kB``), after the crossings and grid checks had passed. Both
-were started again alone at 09:07 (``make signoff-mfit_3lane`` in the
-first clone, the ``--release`` run in the second), and were still at work
-when this record was last written, the equiv check passed in one of them.
-The derivative's release verdicts therefore stand open.
+were started again at 09:07, side by side and with nothing else running
+(``make signoff-mfit_3lane SIGNOFF_JOBS=5`` in the first clone, the
+``--release`` run at ``-j 6`` in the second). At 09:21 the killer stopped
+the ``--release`` run again (anon-rss 8.5 GB), so two sign-off runs of the
+derivative at these job counts do not fit in the machine's memory together.
+The other run had passed gatesim, routing and equiv at 44 minutes and was
+still at work when this record was last written. The derivative's release
+verdicts therefore stand open: run them one at a time, at ``-j 4``, as the
+record run of run 23 was.
