@@ -16,6 +16,8 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # Equivalence takes a job file.
 EQCHECK = eqcheck --config
 EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
+# The equivalence job: NETLIST STAGE
+EQUIVALENCE = tools/eqcheck.sh
 
 # Commands that each stage needs, for the check in CI
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
