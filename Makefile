@@ -163,7 +163,7 @@ check-layout: eco
 # Equivalence of the last netlist of the flow with the RTL
 EQ_STAGE ?= eco
 equivalence: $(EQ_STAGE)
-	tools/eqcheck.sh $(BUILD)/$(EQ_STAGE)/mfit.v $(EQ_STAGE)
+	$(EQUIVALENCE) $(BUILD)/$(EQ_STAGE)/mfit.v $(EQ_STAGE)
 
 # Control outputs after reset, in four states
 xcheck:
