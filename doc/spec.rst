@@ -710,8 +710,8 @@ repairs hold with scan_en free, which covers the functional and the shift
 paths together, to a margin of 8 ps. It times the clk inputs (the vector
 link, par_ready, scan_en and the 15 clk scan inputs) against the register
 that sign-off takes as the ports' reference at FF, the one nearest the mean
-clock arrival of that corner, because the layout tool's branch of the SDC
-helper may pick another register and miss the port by several ps, as
+clock arrival of that corner, because the layout tool's own SDC procedure
+may pick another register and miss the port by several ps, as
 ``scan_in[14]`` did in release 1.0. These inputs get 4 ps more in hand,
 because sign-off's extraction timed such paths up to 4 ps worse than the
 layout tool's.

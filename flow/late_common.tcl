@@ -149,7 +149,7 @@ proc name_port_nets {} {
 # The register that sign-off takes as the reference of a clock's port budgets
 # at one corner. Sign-off times each corner in a session of its own, so it
 # takes the register nearest that corner's mean arrival. The layout tool's
-# branch of the SDC helper ranks by the worst gap over both corners at once
+# own SDC procedure ranks by the worst gap over both corners at once
 # and may take another.
 proc signoff_reference {clock corner} {
     set found [::clock_arrival::sinks $clock]
