@@ -61,6 +61,17 @@ File              SHA-256                                                       
 ``mfit_*_*.lib``  held by sign-off's rebuilt check (both modes, SS, FF and TT)         ``views/1.4/``
 ================= ==================================================================== ==========
 
+Release 1.4 is commit a6daea5. Clean checkouts of it, one for ``make
+signoff`` and one for ``signoff run signoff/mfit_3lane.toml --release``,
+run one at a time (run 24), built these digests and the committed text
+views byte for byte, and both ended in SIGNOFF PASS, with every project
+check of both configurations passed in ``make signoff``; the same ``make
+signoff`` built release 1.3's digests for the grade and signed it off
+again. The whole sign-off with ``--record`` of run 23, on a working tree
+with the same layout inputs, had written the figures that the release run
+repeated. The deck has run on all 459 DRC windows of the release GDS, 207
+in sign-off's draws and 252 in the project's window script (run 24).
+
 Known limits of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

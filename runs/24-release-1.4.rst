@@ -3,7 +3,8 @@ Run 24: release 1.4, DRC on every window and the release runs
 
 This run takes the flow's DRC deck to every one of the 459 windows of
 release 1.4's GDS and repeats the release's sign-off on clean checkouts of
-the release commit, a6daea5.
+the release commit, a6daea5, where both release commands ended in SIGNOFF
+PASS.
 
 DRC on every window
 -------------------
@@ -82,7 +83,50 @@ were started again at 09:07, side by side and with nothing else running
 ``--release`` run at ``-j 6`` in the second). At 09:21 the killer stopped
 the ``--release`` run again (anon-rss 8.5 GB), so two sign-off runs of the
 derivative at these job counts do not fit in the machine's memory together.
-The other run had passed gatesim, routing and equiv at 44 minutes and was
-still at work when this record was last written. The derivative's release
-verdicts therefore stand open: run them one at a time, at ``-j 4``, as the
-record run of run 23 was.
+The other run was stopped with the session before it ended.
+
+Release runs, one at a time
+---------------------------
+
+Two new clean clones of commit a6daea5, each with an empty home and its
+own build folder, then ran the release commands one after the other, each
+at four jobs, with no other sign-off, DRC or CI run on the machine. The
+used memory, sampled every 20 s, peaked at 25.7 GB (during the
+``--release`` run).
+
+- ``make signoff SIGNOFF_JOBS=4`` (10:15 to 13:04) built both
+  configurations and signed them off in turn. The views of both gave the
+  digests above and text views equal to ``views/1.3`` and ``views/1.4``.
+
+  .. code-block:: text
+
+     SIGNOFF PASS mfit_1g25: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+     every project check passed
+     SIGNOFF PASS mfit_3lane: 30 passed; not applicable: frozen, antenna, levels, faults
+     every project check passed
+     make signoff rc=0
+
+  The grade's lock check had nothing to compare, because the clone had no
+  lock folder beside it while the grade ran; the folder was put there
+  before the derivative's sign-off started, and the derivative's lock
+  check passed 3 of 3 items. The grade's lock check passed in the first
+  clean clone of a6daea5 above (30 passed). Both record checks held all 25
+  figures to their rows in ``runs/signoff.csv`` (run 19 for the grade,
+  run 23 for the derivative). The derivative's project checks repeated
+  run 23: the floorplan check, starting utilization 62.91%, equivalence,
+  the four-state run with 0 unknown outputs at three lanes, 60 of 60
+  random starts, the views and the rest.
+- ``make CONFIG=mfit_3lane views`` and ``signoff run
+  signoff/mfit_3lane.toml --release -j 4`` (the views at 10:15 to 10:21,
+  beside the other clone's first stages; the sign-off 13:04 to 14:10):
+
+  .. code-block:: text
+
+     PASS  lock         3 of 3 items passed, 2 s
+     PASS  record       25 of 25 items passed, 0 s
+     SIGNOFF PASS mfit_3lane: 30 passed; not applicable: frozen, antenna, levels, faults
+     release rc=0
+
+Its views gave the same digests. Release 1.4 is therefore commit a6daea5:
+both release commands passed on clean checkouts of it, and every window of
+its GDS has been through the deck.

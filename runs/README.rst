@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8, 10 to 12, 15, 16, 18 to 20, 22 and 23) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8, 10 to 12, 15, 16, 18 to 20 and 22 to 24) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -36,6 +36,7 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
 21  three-lane-synthesis    adef7d9        place  125599 +8.2   0           n/a     n/a   n/a      28,041
 22  three-lane-first-layout c88328c        gds    133498 +24.5  0           +7.7    0     0        28,765
 23  three-lane-closure      68eddfa        gds    133371 +20.9  0           +7.8    0     0        28,769
+24  release-1.4             a6daea5        gds    133371 +20.9  0           +7.8    0     0        28,769
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -65,4 +66,6 @@ checkouts of the release commit and signs it off again.
 Runs 21 to 23 are the three-lane derivative at 900 ps in its own outline:
 run 21 its first synthesis and placement, run 22 its first layout, the
 pin-face bands and the SRAM clock lead, and run 23 its closure and
-sign-off.
+sign-off. Run 24 takes DRC to every window of the release 1.4 GDS
+and rebuilds both configurations on clean checkouts of the release commit
+and signs them off again; it changes nothing in them.
