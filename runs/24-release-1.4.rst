@@ -130,3 +130,12 @@ used memory, sampled every 20 s, peaked at 25.7 GB (during the
 Its views gave the same digests. Release 1.4 is therefore commit a6daea5:
 both release commands passed on clean checkouts of it, and every window of
 its GDS has been through the deck.
+
+The head after the release records, commit 4869f0c, renames the
+equivalence job's make variable and rewords two comments. CI passed 15 of
+15 steps on a clean clone of it with an empty home in 29 minutes, and
+``make views`` and ``make CONFIG=mfit_3lane views`` in that clone gave the
+same digests for both configurations (grade GDS 85033d68…, netlist
+1fa8eff4…, SPEF e515a638…; derivative GDS bea11f74…, netlist 3b286a7c…,
+SPEF 4bf6adf8…) and every text view equal to ``views/1.3`` and
+``views/1.4``.
