@@ -74,7 +74,8 @@ set_input_delay {*}$register_edge -min 0 [get_ports reg_rst_n]
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n, because the synchronizer takes any arrival time.
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n likewise, bounded to one register-port period.
+# reg_rst_n likewise reaches only the first flops of two-flop synchronizers,
+# one on reg_clk and one on clk. Bound it to one register-port period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold check on reg_rst_n, for the same reason as rst_n.
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -53,6 +53,21 @@ module mfit #(
         .rst     (reg_rst)
     );
 
+    // reg_rst_n as the core sees it. The core takes no new request while it
+    // is low, and the register side clears its request by its third reg_clk
+    // edge after reg_rst_n falls, so a request that the register side held
+    // when its reset began is never taken after it. The core reset holds it
+    // low too, so after a core reset that overlaps a register reset the core
+    // waits for reg_rst_n to rise.
+    logic reg_side_up;
+
+    mfit_sync u_reg_side_sync (
+        .clk     (clk),
+        .rst     (core_rst),
+        .async_in(reg_rst_n),
+        .sync_out(reg_side_up)
+    );
+
     // Register port crossing
     logic        xfer_req;
     logic        xfer_write;
@@ -424,6 +439,7 @@ module mfit #(
         .clk               (clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
+        .reg_side_up       (reg_side_up),
         .xfer_req          (xfer_req),
         .xfer_write        (xfer_write),
         .xfer_addr         (xfer_addr),

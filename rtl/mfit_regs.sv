@@ -7,6 +7,7 @@ module mfit_regs #(
     input  logic         rst,
     input  logic         scan_en,
 
+    input  logic         reg_side_up,
     input  logic         xfer_req,
     input  logic         xfer_write,
     input  logic [11:0]  xfer_addr,
@@ -83,7 +84,9 @@ module mfit_regs #(
         .sync_out(req_sync)
     );
 
-    // Sequence the access
+    // Sequence the access. A request is taken only while the register side is
+    // out of reset, so that none held from before its reset is carried out.
+    logic take_request;
     logic waiting_q;
     logic access_q;
     logic param_wait_q;
@@ -94,6 +97,8 @@ module mfit_regs #(
     logic param_complete;
     logic access_complete;
 
+    assign take_request = waiting_q & req_sync & reg_side_up;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             waiting_q    <= 1'b1;
@@ -103,8 +108,8 @@ module mfit_regs #(
             abandoned_q  <= 1'b0;
             read_valid_q <= 1'b0;
         end else begin
-            access_q <= waiting_q & req_sync;
-            if (waiting_q & req_sync) begin
+            access_q <= take_request;
+            if (take_request) begin
                 waiting_q   <= 1'b0;
                 abandoned_q <= 1'b0;
             end
@@ -148,7 +153,7 @@ module mfit_regs #(
 
     mfit_clock_gate u_cmd_gate (
         .clk        (clk),
-        .enable     (waiting_q & req_sync),
+        .enable     (take_request),
         .test_enable(scan_en),
         .gated_clk  (cmd_gated_clk)
     );
@@ -388,7 +393,8 @@ module mfit_regs #(
             ADDR_BUILD:         read_data = 32'(LANES);
             ADDR_CTRL:          read_data = {31'd0, ctrl_enable_q};
             ADDR_COMMIT:        read_data = {31'd0, pending_q};
-            ADDR_STATUS:        read_data = {28'd0, pending_q, beats_pending, fit_busy, frame_open};
+            // The fit turns busy one edge after the frame opens: count that cycle as busy
+            ADDR_STATUS:        read_data = {28'd0, pending_q, beats_pending, fit_busy | frame_start, frame_open};
             ADDR_ERROR:         read_data = {27'd0, error_q};
             ADDR_STG_GEOMETRY:  read_data = {8'd0, stg_rows_q, 7'd0, stg_cols_q};
             ADDR_STG_PASSES:    read_data = {29'd0, stg_passes_q};
