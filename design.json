@@ -75,7 +75,9 @@
       "+test=degenerate",
       "+test=resets_core +seed=3",
       "+test=resets_reg +seed=4",
-      "+test=resets_both +seed=5"
+      "+test=resets_both +seed=5",
+      "+test=singular",
+      "+test=status +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

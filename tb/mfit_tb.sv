@@ -15,17 +15,22 @@ module mfit_tb;
     localparam logic [11:0] ADDR_STG_PASSES     = 12'h009;
     localparam logic [11:0] ADDR_STG_WSCALE     = 12'h00A;
     localparam logic [11:0] ADDR_STG_PRIOR      = 12'h00B;
+    localparam logic [11:0] ADDR_WRK_GEOMETRY   = 12'h010;
     localparam logic [11:0] ADDR_FRAME_COUNT    = 12'h020;
     localparam logic [11:0] ADDR_FALLBACK_COUNT = 12'h024;
     localparam logic [11:0] ADDR_LATENCY_MAX    = 12'h025;
     localparam logic [11:0] ADDR_STG_TABLE      = 12'h040;
+    localparam logic [11:0] ADDR_WRK_TABLE      = 12'h080;
     localparam logic [11:0] ADDR_PARAM          = 12'h800;
 
     localparam logic [31:0] ID_VALUE       = 32'h4D46_4954;
     localparam logic [31:0] GEOMETRY_RESET = 32'h00C0_0100;
     localparam logic [31:0] WSCALE_RESET   = 32'h0000_0100;
+    localparam logic [31:0] PASSES_RESET   = 32'h0000_0004;
+    localparam logic [31:0] TABLE_RESET    = 32'h0000_1000;
 
-    localparam real REG_PERIOD_NS = 5.0;
+    // reg_clk period, which the status test shortens to three clk periods
+    real reg_period_ns = 5.0;
 
     // Drive inputs a little after the sampling edge. Verilator applies a timed process's
     // nonblocking writes before the design's clocked blocks run, so inputs driven on the
@@ -44,6 +49,7 @@ module mfit_tb;
     localparam int READY_LIGHT    = 1;
     localparam int READY_HEAVY    = 2;
     localparam int READY_BOUNDARY = 3;
+    localparam int READY_TAIL     = 4;
 
     // Ports
     logic         clk = 1'b0;
@@ -116,13 +122,27 @@ module mfit_tb;
     initial begin
         int phase_seed;
         real phase;
+        real period;
+        string name;
         phase_seed = 1;
         if (!$value$plusargs("seed=%d", phase_seed)) begin
             phase_seed = 1;
         end
         phase = ((phase_seed * 7919 + 1303) % 4999) / 1000.0 + 0.001;
+
+        // Run the status test at the fastest reg_clk that the interface allows. Its edges then keep one
+        // place in the clk cycle, set by the seed and clear of the clk edges, so that the register
+        // accesses follow a fixed pattern against the frames.
+        name = "";
+        void'($value$plusargs("test=%s", name));
+        if (name == "status") begin
+            period = 0.9;
+            void'($value$plusargs("period_ns=%f", period));
+            reg_period_ns = 3.0 * period;
+            phase = period * (0.15 + 0.7 * real'((phase_seed * 7919 + 1303) % 1000) / 1000.0);
+        end
         #(phase);
-        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
     end
 
     always @(posedge clk) begin
@@ -716,6 +736,9 @@ module mfit_tb;
                 end
                 return chance(500);
             end
+            READY_TAIL: begin
+                return !tail_held();
+            end
             default: begin
                 // Hold par_ready low across each frame boundary of the case
                 if (boundary_next < boundary_stalls.size() && compare_active &&
@@ -748,12 +771,23 @@ module mfit_tb;
         real phase;
         phase = random_phase();
         @(posedge reg_clk);
-        #(phase * REG_PERIOD_NS);
+        #(phase * reg_period_ns);
         reg_rst_n = 1'b0;
         repeat (cycles) @(posedge reg_clk);
-        #((phase + (1.0 - phase) * random_phase() * 0.9) * REG_PERIOD_NS);
+        #((phase + (1.0 - phase) * random_phase() * 0.9) * reg_period_ns);
         reg_rst_n = 1'b1;
     endtask
+
+    // Record the last edges of both resets
+    real core_fall_ns = 0.0;
+    real core_rise_ns = 0.0;
+    real reg_fall_ns = 0.0;
+    real reg_rise_ns = 0.0;
+
+    always @(negedge rst_n) core_fall_ns = $realtime;
+    always @(posedge rst_n) core_rise_ns = $realtime;
+    always @(negedge reg_rst_n) reg_fall_ns = $realtime;
+    always @(posedge reg_rst_n) reg_rise_ns = $realtime;
 
     // Apply both resets with random start times and lengths, each at least its own minimum.
     task automatic both_resets(input bit minimum, input bit together);
@@ -806,9 +840,9 @@ module mfit_tb;
         if (random_start) begin
             $asserton(0, dut);
         end
-        #(random_phase() * REG_PERIOD_NS);
+        #(random_phase() * reg_period_ns);
         rst_n = 1'b1;
-        #(random_phase() * REG_PERIOD_NS);
+        #(random_phase() * reg_period_ns);
         reg_rst_n = 1'b1;
         repeat (2) @(posedge reg_clk);
     endtask
@@ -1413,6 +1447,11 @@ module mfit_tb;
                 error($sformatf("write acknowledged before the register reset at offset %0d was undone", offset));
             end else if (acknowledged && with_core && outcome !== old_value) begin
                 error($sformatf("write acknowledged before both resets at offset %0d survived them", offset));
+            end else if (with_core && core_rise_ns >= reg_fall_ns && outcome !== old_value) begin
+                // Only a core reset that ended before the register reset began lets the write complete
+                error($sformatf("write open at both resets at offset %0d survived (rst_n %0.1f to %0.1f ns, %s",
+                                offset, core_fall_ns, core_rise_ns,
+                                $sformatf("reg_rst_n %0.1f to %0.1f ns)", reg_fall_ns, reg_rise_ns)));
             end
             repeat (2) @(posedge reg_clk);
         end
@@ -1436,6 +1475,171 @@ module mfit_tb;
                 error($sformatf("read of ID after a register reset at offset %0d gave %08h", offset, data));
             end
         end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Writes held across both resets
+
+    // The register side holds a request from the second reg_clk edge after reg_req rises and clears it at
+    // the third edge after reg_rst_n falls. Each timing below puts the core in reset when the request is
+    // held and releases it before the register side clears the request. Times count in ns from the reg_clk
+    // edge that raises reg_req, for reg_clk at 5 ns and clk at 0.8 or 0.9 ns.
+    localparam int HELD_TIMINGS = 4;
+    localparam int HELD_TARGETS = 14;
+
+    // Targets 0 to 6 change a register that can be read back, and each gets every timing. The others only
+    // clear a register that the resets clear as well, so each of them gets one timing.
+    localparam int VISIBLE_TARGETS = 7;
+
+    task automatic held_timing(input int timing, output real reg_fall, output real core_fall, output string name);
+        case (timing)
+            0: begin
+                reg_fall = 0.5 * reg_period_ns;
+                core_fall = 2.0 * reg_period_ns - 4.0 * clk_period_ns;
+                name = "register reset first";
+            end
+            1: begin
+                reg_fall = 1.5 * reg_period_ns;
+                core_fall = reg_fall;
+                name = "both resets together";
+            end
+            2: begin
+                core_fall = 1.3 * reg_period_ns;
+                reg_fall = core_fall + 1.0;
+                name = "core reset first";
+            end
+            default: begin
+                core_fall = 2.0 * reg_period_ns - 1.5;
+                reg_fall = 2.0 * reg_period_ns + 0.5;
+                name = "register reset once the request is held";
+            end
+        endcase
+    endtask
+
+    task automatic held_target(input int target, input int timing, output logic [11:0] address,
+                               output logic [31:0] data);
+        case (target)
+            0: begin address = ADDR_CTRL;         data = 32'h1; end
+            1: begin address = ADDR_COMMIT;       data = 32'h1; end
+            2: begin address = ADDR_STG_GEOMETRY; data = {8'd0, 8'd3, 7'd0, 9'd7}; end
+            3: begin address = ADDR_STG_PASSES;   data = 32'h2; end
+            4: begin address = ADDR_STG_WSCALE;   data = 32'h0000_1234; end
+            5: begin address = ADDR_STG_PRIOR;    data = 32'h1; end
+            6: begin address = 12'(ADDR_STG_TABLE + 21 * timing); data = 32'h5; end
+            7: begin address = ADDR_ERROR;        data = 32'h0000_001F; end
+            13: begin address = ADDR_LATENCY_MAX; data = 32'h0; end
+            default: begin address = 12'(ADDR_FRAME_COUNT + target - 8); data = 32'h0; end
+        endcase
+    endtask
+
+    // Pull a reset low after a delay and release it after four edges of its own clock
+    task automatic timed_core_reset(input real delay);
+        #(delay);
+        rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        #(0.3 * clk_period_ns);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic timed_register_reset(input real delay);
+        #(delay);
+        reg_rst_n = 1'b0;
+        repeat (4) @(posedge reg_clk);
+        #(0.3 * reg_period_ns);
+        reg_rst_n = 1'b1;
+    endtask
+
+    // Check every register that a write can change against its reset value
+    task automatic check_register_resets(input string what, input int table_entry, input bit whole_table);
+        register_check(ADDR_CTRL, 32'h0, what);
+        register_check(ADDR_COMMIT, 32'h0, what);
+        register_check(ADDR_STATUS, 32'h0, what);
+        register_check(ADDR_ERROR, 32'h0, what);
+        for (int index = 0; index < 2; index++) begin
+            register_check(ADDR_STG_GEOMETRY + 12'(8 * index), GEOMETRY_RESET, what);
+            register_check(ADDR_STG_PASSES + 12'(8 * index), PASSES_RESET, what);
+            register_check(ADDR_STG_WSCALE + 12'(8 * index), WSCALE_RESET, what);
+            register_check(ADDR_STG_PRIOR + 12'(8 * index), 32'h0, what);
+        end
+        for (int index = 0; index < 5; index++) begin
+            register_check(12'(ADDR_FRAME_COUNT + index), 32'h0, what);
+        end
+        register_check(ADDR_LATENCY_MAX, 32'h0, what);
+        for (int index = 0; index < 64; index++) begin
+            if (whole_table || index == table_entry) begin
+                register_check(12'(ADDR_STG_TABLE + index), TABLE_RESET, what);
+                register_check(12'(ADDR_WRK_TABLE + index), TABLE_RESET, what);
+            end
+        end
+    endtask
+
+    // Hold a write open across both resets at their minimum lengths. The access must be dropped, with no
+    // acknowledge, and every register must keep its reset value.
+    task automatic held_write_reset(input int target, input int timing);
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [31:0] unused;
+        real reg_fall;
+        real core_fall;
+        string name;
+        string what;
+        bit done;
+        bit acknowledged;
+        bit watched;
+        int raised;
+        held_timing(timing, reg_fall, core_fall, name);
+        held_target(target, timing, address, data);
+        what = $sformatf("write of %08h to 0x%03h held across both resets, %s", data, address, name);
+
+        claim_port();
+        raised = requests_raised;
+        acknowledged = 1'b0;
+        watched = 1'b0;
+        fork
+            register_access(1'b1, address, data, unused, done);
+            begin
+                wait (requests_raised != raised);
+                fork
+                    timed_core_reset(core_fall);
+                    timed_register_reset(reg_fall);
+                join
+                repeat (8) @(posedge reg_clk);
+                watched = 1'b1;
+            end
+            begin
+                wait (requests_raised != raised);
+                while (!watched) begin
+                    @(posedge reg_clk);
+                    acknowledged |= reg_ack === 1'b1;
+                end
+            end
+        join
+        release_port();
+
+        if (done || acknowledged) begin
+            error($sformatf("%s: reg_ack rose for the dropped access", what));
+        end
+        check_register_resets(what, (target == 6) ? 21 * timing : -1, target == 6);
+    endtask
+
+    task automatic held_write_loop();
+        real reg_fall;
+        real core_fall;
+        string name;
+        int cases;
+        cases = 0;
+        for (int timing = 0; timing < HELD_TIMINGS; timing++) begin
+            held_timing(timing, reg_fall, core_fall, name);
+            note($sformatf("writes held across both resets, %s: reg_rst_n at %0.1f ns, rst_n at %0.1f ns", name,
+                           reg_fall, core_fall));
+            for (int target = 0; target < HELD_TARGETS; target++) begin
+                if (target < VISIBLE_TARGETS || (target - VISIBLE_TARGETS) % HELD_TIMINGS == timing) begin
+                    held_write_reset(target, timing);
+                    cases++;
+                end
+            end
+        end
+        note($sformatf("%0d held writes dropped", cases));
     endtask
 
     // ------------------------------------------------------------------
@@ -1504,17 +1708,19 @@ module mfit_tb;
         stop_tiles();
     endtask
 
-    // Compare the next beats with a frame without usable tiles, whose rows all fall back to the zero set
-    task automatic expect_fallback_frame();
+    // Compare the next beats with frames without usable tiles, whose rows all fall back to the zero set
+    task automatic expect_fallback_frames(input int frames);
         logic [127:0] beat;
         expected_beats.delete();
-        for (int row = 0; row < SMALL_ROWS; row++) begin
-            for (int index = 0; index < 16; index++) begin
-                beat = '0;
-                beat[120] = row == 0 && index == 0;
-                beat[121] = row == SMALL_ROWS - 1 && index == 15;
-                beat[122] = 1'b1;
-                expected_beats.push_back(beat);
+        for (int frame = 0; frame < frames; frame++) begin
+            for (int row = 0; row < SMALL_ROWS; row++) begin
+                for (int index = 0; index < 16; index++) begin
+                    beat = '0;
+                    beat[120] = row == 0 && index == 0;
+                    beat[121] = row == SMALL_ROWS - 1 && index == 15;
+                    beat[122] = 1'b1;
+                    expected_beats.push_back(beat);
+                end
             end
         end
         beats_received = 0;
@@ -1556,7 +1762,7 @@ module mfit_tb;
         longint last_tile;
         longint first_beat;
         small_frame_setup();
-        expect_fallback_frame();
+        expect_fallback_frames(1);
         send_small_frame(1'b0, last_tile);
         wait_small_frame(what, last_tile, first_beat);
         latency = first_beat - last_tile;
@@ -1769,6 +1975,159 @@ module mfit_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // STATUS against back-to-back small frames
+
+    // par_ready is held low once 17 beats of a small frame have passed, one into its last row. That frame
+    // has then retired and the next one has started, and the frame after that waits for the held beats.
+    localparam int HELD_AFTER_BEATS = 17;
+
+    // Wait limit for the running frame to retire in a hold, in clk cycles
+    localparam int RETIRE_LIMIT = 20000;
+
+    int tails_released = 0;
+    int retired_in_tail = -1;
+    bit status_reading = 1'b0;
+    bit status_reader_busy = 1'b0;
+    bit status_frames_started = 1'b0;
+    int status_reads = 0;
+    int status_open_reads = 0;
+
+    function automatic bit tail_held();
+        return beats_received % SMALL_BEATS >= HELD_AFTER_BEATS && beats_received / SMALL_BEATS >= tails_released;
+    endfunction
+
+    task automatic send_small_frames(input int frames);
+        for (int frame = 0; frame < frames; frame++) begin
+            for (int index = 0; index < SMALL_TILES; index++) begin
+                send_tile(small_tile(index, 1'b0));
+            end
+        end
+        stop_tiles();
+    endtask
+
+    // Read STATUS back to back and check each value against the frames
+    task automatic status_reader();
+        logic [31:0] data;
+        bit held;
+        bit started;
+        int tail;
+        status_reader_busy = 1'b1;
+        while (status_reading) begin
+            held = tail_held();
+            tail = beats_received / SMALL_BEATS;
+            started = status_frames_started;
+            register_read(ADDR_STATUS, data);
+            held = held && tail_held() && beats_received / SMALL_BEATS == tail;
+            status_reads++;
+
+            if (data[31:4] !== 28'd0) begin
+                error($sformatf("STATUS reads %08h, with bits above 3 set", data));
+            end
+            if (data[0] === 1'b1 && data[1] !== 1'b1) begin
+                error($sformatf("STATUS reads %08h: frame open while the fit is not busy", data));
+            end
+            if (started && data[3] !== 1'b0) begin
+                error($sformatf("STATUS reads %08h: commit pending after the first frame start", data));
+            end
+
+            // While the last beats of a frame are held, the next frame runs and no later one can start
+            if (held) begin
+                if (data[2] !== 1'b1) begin
+                    error($sformatf("STATUS reads %08h while beats of frame %0d are held: no beats pending", data,
+                                    tail + 1));
+                end else if (retired_in_tail == tail && data[3:0] !== 4'h4) begin
+                    error($sformatf("STATUS reads %08h after frame %0d retired, with the beats of frame %0d held",
+                                    data, tail + 2, tail + 1));
+                end
+                if (data[1:0] === 2'b00) begin
+                    retired_in_tail = tail;
+                end
+            end
+
+            if (data[0] === 1'b1) begin
+                status_open_reads++;
+            end
+            if (data[1:0] !== 2'b00) begin
+                status_frames_started = 1'b1;
+            end
+        end
+        status_reader_busy = 1'b0;
+    endtask
+
+    // Let each held tail go a number of clk cycles after a read request, one more for each frame. Reads
+    // follow at a fixed period, so the next frame start meets every cycle of that period once.
+    task automatic test_status();
+        longint raised;
+        longint start;
+        int period;
+        int frames;
+        int reads;
+        test_case_start();
+        ready_mode = READY_TAIL;
+        tails_released = 0;
+        small_frame_setup();
+        register_check(ADDR_STATUS, 32'h0000_0008, "STATUS before the first frame");
+
+        // Measure the read period
+        status_reading = 1'b1;
+        fork
+            status_reader();
+        join_none
+        @(posedge reg_req);
+        @(posedge reg_req);
+        raised = cycle;
+        @(posedge reg_req);
+        period = int'(cycle - raised);
+        frames = period + 2;
+        note($sformatf("STATUS read every %0d clk cycles, %0d small frames back to back", period, frames));
+
+        expect_fallback_frames(frames);
+        fork
+            send_small_frames(frames);
+        join_none
+
+        for (int shift = 0; shift < period; shift++) begin
+            start = cycle;
+            while (retired_in_tail < shift) begin
+                @(posedge clk);
+                if (cycle - start > longint'(RETIRE_LIMIT)) begin
+                    error($sformatf("frame %0d did not retire while the beats of frame %0d were held", shift + 2,
+                                    shift + 1));
+                    end_run();
+                end
+            end
+
+            // Leave one more read to the settled state
+            reads = status_reads;
+            while (status_reads == reads) begin
+                @(posedge clk);
+            end
+            @(posedge reg_req);
+            repeat (shift) @(posedge clk);
+            #(DRIVE_DELAY_NS);
+            tails_released = shift + 1;
+        end
+        note($sformatf("frame starts moved through %0d cycles of the read period, %0d of %0d reads found %s",
+                       period, status_open_reads, status_reads, "a frame open"));
+        if (status_open_reads == 0) begin
+            error("no STATUS read found a frame open");
+        end
+
+        // Let the last beats through and check the idle state
+        tails_released = frames;
+        wait_final_beats(expected_beats.size());
+        repeat (20) @(posedge clk);
+        compare_active = 1'b0;
+        status_reading = 1'b0;
+        while (status_reader_busy) begin
+            @(posedge reg_clk);
+        end
+        note($sformatf("%0d frames, %0d beats, %0d STATUS reads", frames_seen, beats_received, status_reads));
+        register_check(ADDR_STATUS, 32'h0, "STATUS after the last beat");
+        register_check(ADDR_FRAME_COUNT, 32'(frames), "FRAME_COUNT after the last frame");
+    endtask
+
+    // ------------------------------------------------------------------
     // Reset tests
 
     // Never assigned: unknown in a four-state simulation only
@@ -1922,6 +2281,7 @@ module mfit_tb;
         note("stopping traffic");
         stop_traffic();
         register_reset_transfer_loop(1'b1);
+        held_write_loop();
 
         // Leave one frame started since the last reset, so that the frame parity is odd when the next one hits
         fallback_frame("small frame before the last resets", latency);
@@ -1969,7 +2329,7 @@ module mfit_tb;
             row_first_cycle[row] = 0;
         end
 
-        case_name = test_name;
+        case_name = (test_name == "status") ? "" : test_name;
         if (test_name == "resets_core" || test_name == "resets_reg" || test_name == "resets_both" ||
             test_name == "xcheck") begin
             case_name = "resets";
@@ -1987,7 +2347,7 @@ module mfit_tb;
         endcase
         #0;
         note($sformatf("test %s, case %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns, stall mode %0d", test_name,
-                       case_name, seed, clk_period_ns, REG_PERIOD_NS, stall_mode));
+                       case_name, seed, clk_period_ns, reg_period_ns, stall_mode));
 
         case (test_name)
             "workload", "stalls", "geometry", "frames", "registers", "degenerate", "singular", "xcheck":
@@ -1995,11 +2355,12 @@ module mfit_tb;
             "resets_core": test_resets_core();
             "resets_reg": test_resets_reg();
             "resets_both": test_resets_both();
+            "status": test_status();
             default: error($sformatf("unknown test %s", test_name));
         endcase
 
         // Run the case, with register resets alongside in the resets_reg test
-        if (core_judged && !finished) begin
+        if (core_judged && !finished && case_name != "") begin
             case_running = 1'b1;
             fork
                 begin
