@@ -49,6 +49,8 @@ export PDN_M5_OFFSET = 0.348
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Sites left free on each side of every clock gate in global placement
+export CLOCK_GATE_PADDING = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

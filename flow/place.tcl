@@ -48,6 +48,23 @@ foreach inst [[block] getInsts] {
     puts [format "  %-40s pin band %.2f to %.2f um at %s%%" [$inst getName] $band_x0 $band_x1 $pin_band_density]
 }
 
+# Pad every clock gate during global placement. The tree stage puts a root
+# buffer beside each gate, and in the solver contexts, with a gate for every
+# 32 bank registers, the buffers took the cells there from 70% to 81% of the
+# area and left gcell edges over capacity. The padding is dropped before
+# legalizing, so the tree stage can put its buffers into the room it left.
+set gate_padding [setting CLOCK_GATE_PADDING 0]
+set padded_gates {}
+foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend padded_gates [$inst getName]
+    }
+}
+if {$gate_padding > 0} {
+    set_placement_padding -instances $padded_gates -left $gate_padding -right $gate_padding
+    puts "padded [llength $padded_gates] clock gates by $gate_padding sites on each side"
+}
+
 print_stage "first global placement"
 set start [clock seconds]
 global_placement -density $density
@@ -62,6 +79,9 @@ global_placement -timing_driven -routability_driven -density $density
 step_done "global placement" $start
 foreach blockage $pin_bands {
     odb::dbBlockage_destroy $blockage
+}
+if {$gate_padding > 0} {
+    set_placement_padding -instances $padded_gates -left 0 -right 0
 }
 
 print_stage "repair design"

@@ -316,6 +316,10 @@ proc check_liberty {lib_file sdc_file} {
     check [expr {[llength $clock_ports] > 0 && [llength $unclocked] == 0}] \
         "[file tail $lib_file] marks the clock pins [join $clock_ports {, }] as clocks, [missing_text $unclocked]"
 
+    # reg_rst_n also enters a synchronizer on clk, which holds off the core's
+    # register accesses, so its arcs relate to clk as well as to reg_clk
+    set more_clocks [dict create reg_rst_n clk]
+
     # Ports held by case analysis and constant outputs have no arc
     set held [dict keys [sdc_case_analysis $sdc_file]]
     set constant [constant_ports]
@@ -324,6 +328,9 @@ proc check_liberty {lib_file sdc_file} {
     dict for {port port_clocks} [sdc_port_clocks $sdc_file] {
         if {$port in $held || $port in $constant} {
             continue
+        }
+        if {[dict exists $more_clocks $port]} {
+            lappend port_clocks {*}[dict get $more_clocks $port]
         }
         set arcs {}
         if {[dict exists $related $port]} {
