@@ -50,9 +50,9 @@ foreach inst [[block] getInsts] {
 
 # Pad every clock gate during global placement. The tree stage puts a root
 # buffer beside each gate, and in the solver contexts, with a gate for every
-# 32 bank registers, the buffers took the cells there from 70% to 81% of the
-# area and left gcell edges over capacity. The padding is dropped before
-# legalizing, so the tree stage can put its buffers into the room it left.
+# 32 bank registers, the buffers filled 82% of the area there against the
+# 70% target and left gcell edges over capacity. The padding is dropped
+# before legalizing, so the tree stage can put its buffers into the room.
 set gate_padding [setting CLOCK_GATE_PADDING 0]
 set padded_gates {}
 foreach inst [[block] getInsts] {
