@@ -3,7 +3,7 @@
 BUILD = build/mfit_1g25
 DESIGN_RECORD = design.json
 CONSTRAINTS = constraints/mfit_1g25
-VIEWS_RELEASE = views/1.3
+VIEWS_RELEASE = views/1.3.1
 
 # Frozen outline
 # Core of the synthesized netlist with its flops swapped to scan flops

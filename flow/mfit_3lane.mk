@@ -3,7 +3,7 @@
 BUILD = build/mfit_3lane
 DESIGN_RECORD = designs/mfit_3lane.json
 CONSTRAINTS = constraints/mfit_3lane
-VIEWS_RELEASE = views/1.4
+VIEWS_RELEASE = views/1.4.1
 
 # Frozen outline
 # Core of the derivative's first synthesis with its flops swapped to scan

@@ -74,19 +74,19 @@ reason = "The read data is held from before xfer_done rises until the request fa
 
 # Committed hand-off views, each equal to the one that make views builds
 [[rebuilt]]
-committed = "views/1.3/mfit.lef"
+committed = "views/1.3.1/mfit.lef"
 built = "$build/views/mfit.lef"
 
 [[rebuilt]]
-committed = "views/1.3/mfit_pins.txt"
+committed = "views/1.3.1/mfit_pins.txt"
 built = "$build/views/mfit_pins.txt"
 
 [[rebuilt]]
-committed = "views/1.3/mfit_*.sdc"
+committed = "views/1.3.1/mfit_*.sdc"
 built = "$build/views/mfit_*.sdc"
 
 [[rebuilt]]
-committed = "views/1.3/mfit_*_*.lib"
+committed = "views/1.3.1/mfit_*_*.lib"
 built = "$build/views/mfit_*_*.lib"
 
 # IR feed points where the ISP's M8 straps cross the block's M7 straps.
