@@ -120,6 +120,15 @@ module tb_regs #(
         .rst     (reg_rst)
     );
 
+    logic         reg_side_up;
+
+    mfit_sync u_reg_side_sync (
+        .clk     (clk),
+        .rst     (core_rst),
+        .async_in(reg_rst_n),
+        .sync_out(reg_side_up)
+    );
+
     mfit_reg_port u_reg_port (
         .reg_clk   (reg_clk),
         .reg_rst   (reg_rst),
@@ -144,6 +153,7 @@ module tb_regs #(
         .clk               (clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
+        .reg_side_up       (reg_side_up),
         .xfer_req          (xfer_req),
         .xfer_write        (xfer_write),
         .xfer_addr         (xfer_addr),
