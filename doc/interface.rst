@@ -96,7 +96,8 @@ Address         Name               Access Reset        Fields
 0x025           LATENCY_MAX        RC     0            [9:0] longest solve latency in clk cycles,
                                                        saturating at 1023
 0x040 - 0x07F   STG_TABLE[0..63]   RW     4096         [12:0] weight table entry, stored as
-                                                       min(value, 4096)
+                                                       min(value, 4096), where value is
+                                                       the whole 32-bit word written
 0x080 - 0x0BF   WRK_TABLE[0..63]   RO     4096         [12:0] working weight table
 0x800 - 0xFFF   PARAM              RO     undefined    parameter store: bank = address[10],
                                                        row = address[9:2], bits
@@ -149,9 +150,10 @@ may be asserted together, in any order and for any overlap.
 A core reset alone (rst_n) clears the core's state: the frame, the rows in
 flight, the interpolator, the working and staging registers, counters and
 errors. vec_ready and par_valid fall two clk edges after rst_n falls and
-stay low until two edges after it rises. A beat or tile that was offered but
-not transferred is simply offered again later. The register port keeps
-running:
+stay low until two edges after it rises. The reset withdraws a beat that
+par_valid was offering, and that beat is never sent. A tile that the block
+had not taken stays with the matcher, which keeps offering it. The register
+port keeps running:
 
 - An access whose done the register side had already seen completes
   normally, with the read data held from before the reset. The read-data
@@ -165,11 +167,17 @@ running:
 
 A register reset alone (reg_rst_n) clears the register side. reg_ack falls
 two reg_clk edges after reg_rst_n falls. An access that the core has carried
-out is not undone, and its acknowledge is discarded. After the reset the port
+out is not undone, and its acknowledge is discarded. One that the core has
+not yet begun is dropped. After the reset the port
 accepts a new request once the core side has closed the old handshake, a few
 cycles of either clock. This hand-over relies on clk running at least three
 times as fast as reg_clk, as the specified clocks do, so that the core sees
 the request fall before a new one rises.
+
+When both resets are asserted, an access that is open is dropped. The core
+does not carry it out after its reset, reg_ack does not rise for it, and
+every register holds its reset value once both resets have ended. Issue the
+access again after the resets.
 
 Scan
 ----

@@ -86,9 +86,9 @@ Weights and the weight table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tile weight w is an unsigned integer from 0 to 4096, where 4096 is 1.0.
-The weight table has 64 entries T[0] to T[63] of the same format. A value
-above 4096 written to an entry is stored as 4096. After reset every entry is
-4096.
+The weight table has 64 entries T[0] to T[63] of the same format. A write
+to an entry stores the whole 32-bit word written, clamped to 4096, so a write
+of 0x2001 stores 4096. After reset every entry is 4096.
 
 Fit
 ---
@@ -347,14 +347,16 @@ remaining positions with unusable tiles, counts a short frame and then starts
 the new one, so every tile row of the short frame still gives its 16 beats.
 A tile with eof that arrives before the frame's last position closes the
 frame in the same way, so the last frame of a burst finishes without another
-sof.
+sof. While the block is disabled, a tile with sof still closes an open frame
+short in this way, and is then dropped and counted.
 
 An eor flag on a tile that is not in column C-1, a missing eor in column C-1,
 an eof flag on a tile that is not the frame's last, and a missing eof on the
 last tile each set the flag error bit and count once, so a tile with both an
-eor and an eof mismatch counts twice. Tiles that arrive while
-no frame is open, or while the block is disabled and no frame is open, are
-accepted, dropped and counted.
+eor and an eof mismatch counts twice. Only tiles placed in a frame are
+checked, so dropped tiles and the fill of a short frame are not. Tiles that
+arrive while no frame is open, or while the block is disabled and no frame is
+open, are accepted, dropped and counted.
 
 New-frame wait
 ~~~~~~~~~~~~~~
@@ -367,8 +369,10 @@ full) until both of these hold:
   only after it has sent the last beat of the frame before.
 
 While the block is disabled, a tile with sof that finds no open frame is
-dropped and counted like any tile outside a frame. Disabling the block never
-stops a frame that is already open.
+dropped and counted like any tile outside a frame. CTRL[0] is read when the
+input stage takes the sof from its skid buffer, so a sof that is still
+waiting when you disable the block is dropped and counted, with the rest of
+its frame. Disabling the block never stops a frame that is already open.
 
 The new frame's fits write the parameter-store bank of the frame two back, and
 the working set changes at its start. The second condition keeps both from
@@ -380,11 +384,14 @@ Throughput and latency
 A pass streams the window at LANES tiles a cycle. With C = 256 and two lanes,
 an interior pass is 768 / 2 = 384 cycles, and four passes are 1,536 cycles a
 row. The solver keeps one problem for each row in flight, and the rows in
-flight (two, or three at LANES = 3) take turns on the lanes, so one row's solve
-runs while the other rows' passes stream. The specification's row period of
-1,800 cycles at two lanes leaves 264 cycles a row for the lane pipeline, the
-hand-over between passes and the parameter-store write. At LANES = 3 a pass is
-256 cycles and the row period scales to 1,200.
+flight (two, or three at LANES = 3) take turns on the lanes, so one row's
+solve runs while the other rows' passes stream. With more than one pass, a row
+waits for the other rows in flight to take their turns, so while the input
+pauses inside a frame, rows whose windows are complete can wait for later
+tiles before they retire and send their beats. The specification's row period
+of 1,800 cycles at two lanes leaves 264 cycles a row for the lane pipeline,
+the hand-over between passes and the parameter-store write. At LANES = 3 a
+pass is 256 cycles and the row period scales to 1,200.
 
 The solve latency is counted from the cycle in which a pass's last tile is
 accumulated to the cycle in which the new parameter set is visible to the
@@ -449,6 +456,9 @@ Parameter      fakeram_256x128  2     bank = frame parity, word = tile row
 store
 ============== ================ ===== ===========================================
 
+The first frame after a core reset writes parameter-store bank 1, and each
+frame start changes the bank.
+
 Each macro is single ported with a one-cycle read. A tile-ring word is the
 vector word with bit 60 replaced by the tile's usable flag. A parameter-store
 word holds the final set in bits [119:0] and the fallback flag in bit 120;
@@ -475,6 +485,12 @@ synchronous reset, and it also forces that domain's handshake outputs
 timed paths. A transfer therefore never completes while the logic behind the
 port is in reset. A tile accepted in the two cycles before the reset takes
 effect is lost with the rest of the core's state.
+
+The register side clears its request only at the third reg_clk edge after
+reg_rst_n falls, and by then the core may have left a reset of its own
+minimum length. reg_rst_n therefore also enters a two-flop synchronizer on
+clk, which the core reset holds low, and the core takes no register request
+while its output is low.
 
 ======================== ============================================== ========
 Reset                    Minimum assertion                              Cycles
