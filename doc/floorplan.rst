@@ -233,7 +233,11 @@ Placement
 
 The placement stage reads the floorplan, runs a quick global placement for
 the stitching, and then a timing-driven and routability-driven global
-placement at a target density of 0.70. Design repair and setup repair follow
+placement at a target density of 0.70. Both global placements keep 8 sites
+(0.43 um) free on each side of every clock gate, because the clock-tree stage
+puts a root buffer beside each gate, and in the solver contexts, with a gate
+for every 32 bank registers, those buffers left gcell edges over capacity.
+The padding is removed before legalizing. Design repair and setup repair follow
 at the slow corner (SS, LVT libraries first), with the functional constraints,
 ideal clocks, 5% derates and 27 ps of setup uncertainty. The scan flip-flops
 and the clock gates are timed like every other cell. After legalization a

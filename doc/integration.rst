@@ -12,13 +12,15 @@ Taking the three-lane derivative
 
 Release 1.4 is the three-lane derivative, ``mfit_3lane``: the block's
 function with three residual lanes, at 1.11 GHz, for a camera pipe that
-needs a tile row in at most 1,200 cycles. Its ports, pin names and pin
-order along each edge are those of release 1.3, and so are its registers,
+needs a tile row in at most 1,200 cycles, and release 1.4.1 is its new
+layout with the repairs that *Moving to releases 1.3.1 and 1.4.1*
+describes. Its ports, pin names and pin
+order along each edge are those of the grade, and so are its registers,
 resets and test mode (the BUILD register reads 3). It has an outline of its
 own, so you floorplan, pin and supply it as a new macro:
 
 ============================= ==============================================
-Item                          Derivative (release 1.4)
+Item                          Derivative (release 1.4.1)
 ============================= ==============================================
 Cell name                     ``mfit``, as the grade's
 Die                           265.680 x 166.320 um (44,188 um2), M1 to M7
@@ -36,7 +38,7 @@ Core clock                    900 ps, port budgets 405 ps (vector link),
 Core reset                    4 clk cycles, 3.6 ns at 900 ps
 Scan chains                   chains 3, 7, 11 and 14 hold 1,401 flip-flops,
                               the other clk chains 1,400, chain 15 holds 82
-Views                         ``views/1.4/`` and ``build/mfit_3lane/views/``
+Views                         ``views/1.4.1/`` and ``build/mfit_3lane/views/``
                               (``make CONFIG=mfit_3lane views``)
 ============================= ==============================================
 
@@ -51,25 +53,27 @@ inside are the kit's and are shared. The derivative needs its clk at
 Sign-off measures the derivative's static drop as for the grade, with M8
 straps of each net taken 20 um apart from the macro's lower edge (VDD at
 y = 10 + 20 k um, VSS at y = 20 + 20 k um), which gives 192 VDD and 200 VSS
-feed points. It reads 1.10% (7.68 mV) on VDD and 1.04% (7.30 mV) on VSS against
-3% (run 23), which leaves 1.90% (13.3 mV) and 1.96% (13.7 mV) for your grid at
-the feed points. With the M8 rows moved up 10 um it reads 1.02% on VDD and 1.12% on VSS.
+feed points. On release 1.4.1 it reads 1.24% (8.68 mV) on VDD and 1.24%
+(8.65 mV) on VSS against 3% (run 25), which leaves 1.76% (12.3 mV) on each
+for your grid at the feed points. Release 1.4 read 1.10% and 1.04% (run
+23), and 1.02% and 1.12% with the M8 rows moved up 10 um, which was not
+measured again on 1.4.1.
 
-At TT the derivative draws, on the specification's windows at 900 ps (run
-23, the SRAM columns are estimates from the abstracts):
+At TT release 1.4.1 draws, on the specification's windows at 900 ps (run
+25, the SRAM columns are estimates from the abstracts):
 
 ========= ============== ============== ==============
 Window    Cells          SRAMs          Sum
           (measured)     (estimate)     (estimate)
 ========= ============== ============== ==============
-full      59.13 mW       10.62 mW       69.74 mW
-idle      4.01 mW        1.29 mW        5.29 mW
-preview   14.54 mW       3.81 mW        18.35 mW
+full      59.57 mW       10.62 mW       70.19 mW
+idle      4.34 mW        1.29 mW        5.63 mW
+preview   14.85 mW       3.81 mW        18.66 mW
 ========= ============== ============== ==============
 
-The cells' idle and preview ratios are 6.77% and 24.59% of full load, and
-the sum's 7.59% and 26.31%. Sign-off's power over its whole workload is
-58.53 mW, which includes the limits' fixed 2.0 mW for each 256x64
+The cells' idle and preview ratios are 7.29% and 24.92% of full load, and
+the sum's 8.02% and 26.58%. Sign-off's power over its whole workload is
+58.92 mW (58.53 mW in release 1.4), which includes the limits' fixed 2.0 mW for each 256x64
 macro and 3.5 mW for each 256x128 macro (23.0 mW).
 
 Taking the 1.25 GHz grade
@@ -106,6 +110,41 @@ matcher and the warper must meet them at 800 ps. The core reset needs its
 four clk cycles at the faster clock, 3.2 ns. Every text view of the grade
 is in ``views/1.2/``, and ``doc/release.rst`` gives the digests of the
 others.
+
+Moving to releases 1.3.1 and 1.4.1
+----------------------------------
+
+Release 1.3.1 is the 1.25 GHz grade of release 1.3, and release 1.4.1 the
+three-lane derivative of release 1.4, each laid out again with two repairs
+of the register block. An access that is open when both resets are
+asserted is now dropped, where the core used to carry it out after a reset
+of the minimum length, and STATUS[1] now also reads 1 in the cycle in which
+a frame opens. The *MFIT interface* gives both rules in *Resets* and in the
+register map. The outlines, the pins, their order and positions, the supply
+straps and the abstracts are unchanged: ``views/1.3.1/mfit.lef`` and
+``views/1.3.1/mfit_pins.txt`` equal the 1.3 files byte for byte, and the
+files in ``views/1.4.1/`` the 1.4 files, so your floorplan, pin assignment
+and power grid stand. You must take again:
+
+============================= ==============================================
+View                          Why it changed
+============================= ==============================================
+GDS, netlist and SPEF         a new layout of the same floorplan, with a
+                              synchronizer of reg_rst_n on clk
+``mfit_func.sdc``,            port budgets resolved on the new clock tree
+``mfit_shift.sdc``
+timing models (both modes,    arcs and clock insertion of the new layout,
+SS, FF, TT)                   and setup arcs from reg_rst_n to clk
+power and IR figures          the new layout (see Power and Supply and IR
+                              drop)
+============================= ==============================================
+
+reg_rst_n now enters a synchronizer on clk as well as its own on reg_clk,
+so the timing models give it setup arcs to both clocks. With the two clocks
+unrelated at the top, as *Clocks and constraints* asks, the arcs to clk
+time nothing, and the block's SDC bounds the path from the pin to 5 ns.
+Redo the top's timing, your power and IR analysis, your scan patterns and
+the merge of the macro's GDS.
 
 Moving from release 1.2 to 1.3
 -------------------------------
@@ -226,7 +265,9 @@ VSS    1.56% (10.9 mV)             1.44% (10.1 mV)                 52%
 
 These come from the whole sign-off of release 1.2 (run 16), with the feed
 points above. Release 1.3 drops 1.22% (8.50 mV) on VDD and 1.30%
-(9.09 mV) on VSS (run 19), leaving 1.78% and 1.70% for your grid. The 1.11 GHz figures come from the sign-off run of the release
+(9.09 mV) on VSS (run 19), leaving 1.78% and 1.70% for your grid, and
+release 1.3.1 drops 1.36% (9.49 mV) and 1.39% (9.73 mV) (run 25), leaving
+1.64% and 1.61%. The 1.11 GHz figures come from the sign-off run of the release
 1.0 layout (run 7),
 and the whole sign-off run of release 1.1 (run 11) read the same drops to
 the hundredth of a percent: 1.0014% (7.01 mV) on VDD and 1.0613% (7.43 mV)
@@ -265,10 +306,13 @@ preview   13.40 mW     13.06 mW     34.94 mW     3.39 mW      48.34 mW     16.44
 ========= ============ ============ ============ ============ ============ ============
 
 The cells' ratios of release 1.3 are 7.94% (idle) and 26.97% (preview) of
-full load, and those of the sum 9.05% and 28.99%. Release 1.2's figures in
+full load, and those of the sum 9.05% and 28.99%. Release 1.3.1 draws
+48.39, 3.94 and 13.10 mW in its cells and 56.71, 5.23 and 16.48 mW in the
+sum on the same windows (run 25), for ratios of 8.13% and 27.07% (cells)
+and 9.21% and 29.06% (sum). Release 1.2's figures in
 earlier versions of this note (43.85, 4.25 and 12.36 mW of cells) came from
-a bench run at 900 ps. Sign-off's power over its whole workload is 59.13 mW
-for release 1.3 and 89.34 mW for 1.2. It includes a fixed 2.25 mW for each
+a bench run at 900 ps. Sign-off's power over its whole workload is 59.16 mW
+for release 1.3.1, 59.13 mW for 1.3 and 89.34 mW for 1.2. It includes a fixed 2.25 mW for each
 256x64 macro and 3.94 mW for each 256x128 macro (25.88 mW), which the
 limits charge for the IR analysis and which the sums above leave out.
 
@@ -336,30 +380,32 @@ Test
 
 The block has one test mode, scan shift, selected by scan_en. The scan
 flip-flops form 16 chains. Chain i runs from scan_in[i] to scan_out[i],
-chains 0 to 14 on clk and chain 15 on reg_clk. On the current layout the
-chains are:
+chains 0 to 14 on clk and chain 15 on reg_clk. On the layouts of releases
+1.3.1 and 1.4.1 the chains are:
 
-============ ========== ================== ==================================
-Chains       Clock      Flip-flops         Polarity at scan_out
-============ ========== ================== ==================================
-0, 2, 10,    clk        1,127 each         inverted
-12
-5            clk        1,201              inverted
-7            clk        1,191              inverted
-1, 3, 4, 6,  clk        1,128 each         as shifted in
-8, 9, 11,
-13, 14
-15           reg_clk    82                 as shifted in
-============ ========== ================== ==================================
+============= ========== ============ ================== ======================
+Release       Chains     Clock        Flip-flops         Polarity at scan_out
+============= ========== ============ ================== ======================
+1.3.1 (grade) 0, 5, 10   clk          1,136 each         as shifted in
+1.3.1 (grade) the other  clk          1,137 each         inverted
+              clk chains
+1.4.1         3, 7, 11,  clk          1,401 each         inverted
+              14
+1.4.1         the other  clk          1,400 each         as shifted in
+              clk chains
+both          15         reg_clk      82                 as shifted in
+============= ========== ============ ================== ======================
 
 Each scan flip-flop stores its scan input inverted, so a flip-flop at an odd
 position in its chain holds the complement of the bit shifted in, and a chain
 of odd length inverts from scan_in to scan_out. The chain order, flip-flop by
 flip-flop, is written with each layout into the placement stage's chain
 record (``place/chains.txt`` in the build folder), and the lengths can change
-with a new layout. The eight flip-flops of the reset and handshake
-synchronizers are plain flip-flops outside every chain, and the SRAMs are on
-no chain and keep their contents.
+with a new layout. The ten flip-flops of the reset and handshake
+synchronizers are plain flip-flops outside every chain. The SRAMs are on no
+chain, and their contents are lost in shift, because every SRAM's clock gate
+is open and its chip and write enables come from flip-flops that hold the
+shifting bits.
 
 To enter shift mode:
 
@@ -367,10 +413,10 @@ To enter shift mode:
 2. Raise scan_en. Both SDC files and both sets of timing models hold scan_en
    by case analysis, so it is not timed against either clock and must only
    change while both clocks are stopped. ``make scan-enable`` reports how
-   long it takes to settle: from the pin, scan_en must be stable 1.03 ns
-   before the next clk edge and 0.65 ns before the next reg_clk edge in
-   the grade, and 1.47 ns and 0.74 ns in the derivative, both more than a
-   clk period, at SS.
+   long it takes to settle: from the pin, scan_en must be stable 1.34 ns
+   before the next clk edge and 0.74 ns before the next reg_clk edge in
+   release 1.3.1, and 1.22 ns and 0.52 ns in release 1.4.1, both more than
+   a clk period, at SS.
 3. Run both clocks at up to 100 MHz (10 ns). The clock gates take scan_en on
    their test enable, so every chain shifts on every edge.
 4. Drive each scan_in within 3.0 ns after the rising edge of its chain's
@@ -379,8 +425,8 @@ To enter shift mode:
    budgets of the shift-mode SDC (``constraints/mfit_1g25_shift.sdc`` at the
    head), counted from the mean clock arrival at the registers as in
    functional mode.
-5. Shift 1,201 clk edges to load or unload every core chain (1,128 in
-   release 1.0) and 82 reg_clk edges for chain 15. Extra edges only shift
+5. Shift 1,137 clk edges (1,401 in release 1.4.1) to load or unload every
+   core chain, and 82 reg_clk edges for chain 15. Extra edges only shift
    further.
 
 Hold rst_n and reg_rst_n low while you shift, as the scan shift simulation

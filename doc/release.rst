@@ -2,11 +2,10 @@ MFIT releases
 =============
 
 Each release is a commit of this repository. The head builds two
-configurations: release 1.4, the three-lane derivative at 1.11 GHz
-(``make CONFIG=mfit_3lane views``), and release 1.3, the 1.25 GHz grade with
-gated SRAM clocks (``make views``), whose build at the head gives release
-1.3's digests. Releases 1.0, 1.1 and 1.2 build from their own release
-commits with the installed tools.
+configurations: release 1.4.1, the three-lane derivative at 1.11 GHz
+(``make CONFIG=mfit_3lane views``), and release 1.3.1, the 1.25 GHz grade
+with gated SRAM clocks (``make views``). Releases 1.0 to 1.4 build from
+their own release commits with the installed tools.
 Check one out in a worktree of its own and build it there:
 
 .. code-block:: text
@@ -15,8 +14,10 @@ Check one out in a worktree of its own and build it there:
    cd ../mfit-1.1
    make eco-views          # release 1.1: the 1.0 layout, then the ECO on it
 
-For release 1.0 use commit 4a3da4c and ``make views``, and for release 1.2
-commit 543964b and ``make views``. Each build writes ``SHA256SUMS`` into
+For release 1.0 use commit 4a3da4c and ``make views``, for release 1.2
+commit 543964b and ``make views``, for release 1.3 commit 9fa14c3 and
+``make views``, and for release 1.4 commit a6daea5 and ``make CONFIG=mfit_3lane
+views``. Each build writes ``SHA256SUMS`` into
 its views folder (``build/mfit_eco/views/``, ``build/mfit/views/`` and
 ``build/mfit_1g25/views/``), to compare with the tables below. Run 14 of
 the run records rebuilt releases 1.0 and 1.1 this way, from fresh clones,
@@ -28,6 +29,74 @@ checkout with today's lock, which holds the derivative's limits of release
 1.4 beside the grade's, so on an older commit ``signoff lock`` fails on
 the limits files and ``tb/pending``, and on 1.0 and 1.1
 on ``tb/mfit_tb.sv`` too. Their sign-off records are runs 10, 12 and 18.
+
+Releases 1.3.1 and 1.4.1
+------------------------
+
+Releases 1.3.1 and 1.4.1 of the ``mfit`` macro are new layouts of the
+grade of release 1.3 and of the derivative of release 1.4, built from one
+commit of the mainline RTL with two repairs of the register block:
+
+- An access that is open when both resets are asserted is dropped. The
+  register side clears its request only at the third reg_clk edge after
+  reg_rst_n falls, so with both resets at their minimums the core could
+  leave its reset first and carry out a request that the register side had
+  held, or powered up with, before the reset. The core now also
+  synchronizes reg_rst_n and takes no request while it is low.
+- STATUS[1] reads 1 in the cycle in which a frame opens, which it missed
+  because the fit turns busy one edge later.
+
+Function, outline, pins, pin order, latencies and limits are otherwise
+those of releases 1.3 and 1.4. Each layout is a new run of the flow on the
+same floorplan, in which both global placements keep 8 sites free on each
+side of every clock gate for the root buffer that the tree stage puts
+beside it (run 25 of the run records). The flow has no script or patch of
+an ECO that only an earlier layout needs.
+
+The text views are committed in ``views/1.3.1/`` and ``views/1.4.1/``. The
+LEF and pin-order files equal those of releases 1.3 and 1.4 byte for byte.
+The GDS, the final netlist and the SPEF files stay in the build folders,
+with these digests in ``SHA256SUMS``:
+
+================= ==================================================================== ====================================================================
+File              1.3.1 (``build/mfit_1g25/views/``)                                   1.4.1 (``build/mfit_3lane/views/``)
+================= ==================================================================== ====================================================================
+``mfit.gds``      ``eaf4a959807dbf4178b396cab8c1bde85b30f52f578447ae91ab6c0789234fd4`` ``7c82d16068acdbfe500f7a7c3da4702735e2187150d0daf18650bc19e6f79951``
+``mfit.v``        ``e111b6518060ee1001dae214110088479d214dca42abfdf7d5189d5eb6eacc89`` ``2f88aaf6d9f9991f9810da02ddf708f5da34153c8e31ff23944c386d71f9eee6``
+``mfit_SS.spef``  ``fcbdd2792c519115b95e870769cb3fe4727f85cefa149306cfdf0d66f78ae516`` ``451c223655731eb991066f2429eaeeda5ba5ba7f7ac1237c8f940b1f617df384``
+``mfit_FF.spef``  the same as ``mfit_SS.spef``                                         the same as ``mfit_SS.spef``
+``mfit_TT.spef``  the same as ``mfit_SS.spef``                                         the same as ``mfit_SS.spef``
+================= ==================================================================== ====================================================================
+
+The whole sign-off with ``--record`` of run 25, on the working tree of
+commit 148ea3c with the head's layout inputs, ended in SIGNOFF PASS for
+both configurations (29 passed each), and every project check of both
+passed. A clean checkout of commit fce0dd4, which has the same layout
+inputs, passed CI (15 of 15, with an empty home) and built these digests
+and the committed text views byte for byte with ``make views`` for both
+configurations.
+
+Known limits of releases 1.3.1 and 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release runs on clean checkouts, ``make signoff`` and ``signoff run
+  signoff/NAME.toml --release`` for each configuration, have not been run
+  for these releases.
+- Sign-off's drc check ran three draws of each layout (172 of the grade's
+  400 windows, 203 of the derivative's 459), each with no marker in a
+  judged rule, and the project's script ran the deck on every other window
+  (run 25). In the derivative every marker there lies in a rule that
+  sign-off names stock. In the grade 110 GATE.S.1 markers lie in 5 windows
+  that no draw reached, in a rule that sign-off named stock on releases 1.1
+  to 1.4 but not in the draws of 1.3.1, so those windows are open.
+- The paths from ``scan_en`` are timed in neither mode. ``make
+  scan-enable`` reports that ``scan_en`` must be stable 1.34 ns before a
+  clk edge in release 1.3.1 and 1.22 ns in release 1.4.1.
+- The derivative's SRAM clock lead leaves the register clock arrivals at
+  SS spread over 47.3 ps, with the SRAMs 17 ps ahead of their drivers to
+  3 ps behind them.
+- The other limits of release 1.4 below hold for 1.4.1, and those of
+  release 1.3 for 1.3.1.
 
 Release 1.4
 -----------

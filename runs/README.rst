@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is setup at
 SS with 5% OCV and 27 ps uncertainty, hold at SS and FF, from sign-off where
-it ran (runs 5 to 8, 10 to 12, 15, 16, 18 to 20 and 22 to 24) and from the layout tool otherwise; utilization counts
+it ran (runs 5 to 8, 10 to 12, 15, 16, 18 to 20 and 22 to 25) and from the layout tool otherwise; utilization counts
 cells, taps and macros over the core. Area is the standard-cell and macro
 area. Each run's record is the file of its number and name in this folder.
 
@@ -37,6 +37,8 @@ Run Record                  Commit         Stage  Cells  WNS ps TNS ps      Hold
 22  three-lane-first-layout c88328c        gds    133498 +24.5  0           +7.7    0     0        28,765
 23  three-lane-closure      68eddfa        gds    133371 +20.9  0           +7.8    0     0        28,769
 24  release-1.4             a6daea5        gds    133371 +20.9  0           +7.8    0     0        28,769
+25  reset-status-repair     148ea3c        gds    102394 +22.2  0           +7.9    0     0        24,203
+25  reset-status-repair     148ea3c        gds    134626 +18.1  0           +7.6    0     0        28,874
 === ======================= ============== ====== ====== ====== =========== ======= ===== ======== ===========
 
 Synthesis slack is the synthesizer's own figure under ideal clocks, with
@@ -68,4 +70,7 @@ run 21 its first synthesis and placement, run 22 its first layout, the
 pin-face bands and the SRAM clock lead, and run 23 its closure and
 sign-off. Run 24 takes DRC to every window of the release 1.4 GDS
 and rebuilds both configurations on clean checkouts of the release commit
-and signs them off again; it changes nothing in them.
+and signs them off again; it changes nothing in them. Run 25 repairs the
+register block and lays out both configurations again, the grade (first
+row, setup against 800 ps) and the derivative (second row, 900 ps), as
+releases 1.3.1 and 1.4.1.

@@ -31,20 +31,20 @@ mfit_1g25,bench_param_latency,344
 mfit_1g25,bench_preview_end_ns,59378.8
 mfit_1g25,bench_preview_start_ns,49371.7
 mfit_1g25,bench_row_cycles,1536
-mfit_1g25,cell_area_um2,15750
+mfit_1g25,cell_area_um2,15776
 mfit_1g25,core_area_um2,35733.8
 mfit_1g25,die_area_um2,36578.3
-mfit_1g25,excepted_endpoints,324
+mfit_1g25,excepted_endpoints,328
 mfit_1g25,exceptions,18
-mfit_1g25,hold_slack_ns,0.008081
+mfit_1g25,hold_slack_ns,0.00793
 mfit_1g25,lane_cycles_per_row,3072
 mfit_1g25,max_delays_ns,15.8
 mfit_1g25,period_ns,0.8
-mfit_1g25,power_mw,59.1332
-mfit_1g25,setup_slack_ns,0.013029
-mfit_1g25,synth_cells,88090
-mfit_1g25,timed_endpoints,71068
-mfit_1g25,wire_length_um,668331
+mfit_1g25,power_mw,59.164
+mfit_1g25,setup_slack_ns,0.022189
+mfit_1g25,synth_cells,88228
+mfit_1g25,timed_endpoints,71072
+mfit_1g25,wire_length_um,656441
 mfit_3lane,bench_full_end_ns,26087
 mfit_3lane,bench_full_start_ns,3251.82
 mfit_3lane,bench_idle_end_ns,44131.2
@@ -54,20 +54,20 @@ mfit_3lane,bench_param_latency,344
 mfit_3lane,bench_preview_end_ns,52496.6
 mfit_3lane,bench_preview_start_ns,44131.2
 mfit_3lane,bench_row_cycles,1112.6
-mfit_3lane,cell_area_um2,20341.6
+mfit_3lane,cell_area_um2,20447.2
 mfit_3lane,core_area_um2,43259.4
 mfit_3lane,die_area_um2,44187.9
-mfit_3lane,excepted_endpoints,324
+mfit_3lane,excepted_endpoints,328
 mfit_3lane,exceptions,18
-mfit_3lane,hold_slack_ns,0.007761
+mfit_3lane,hold_slack_ns,0.007605
 mfit_3lane,lane_cycles_per_row,3337.8
 mfit_3lane,max_delays_ns,15.9
 mfit_3lane,period_ns,0.9
-mfit_3lane,power_mw,58.5311
-mfit_3lane,setup_slack_ns,0.020882
-mfit_3lane,synth_cells,118014
-mfit_3lane,timed_endpoints,87026
-mfit_3lane,wire_length_um,903157
+mfit_3lane,power_mw,58.9155
+mfit_3lane,setup_slack_ns,0.018125
+mfit_3lane,synth_cells,120237
+mfit_3lane,timed_endpoints,87030
+mfit_3lane,wire_length_um,892045
 mfit_eco,bench_full_end_ns,37085.8
 mfit_eco,bench_full_start_ns,3251.82
 mfit_eco,bench_idle_end_ns,55131.8
