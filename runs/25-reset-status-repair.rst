@@ -1,5 +1,5 @@
 Run 25: the register-block repairs, new layouts of both configurations
-=====================================================================
+======================================================================
 
 This run mends two faults of the register block in the mainline RTL, adds
 the bench runs that show them, lays both configurations out again on their
